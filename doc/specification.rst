@@ -299,7 +299,13 @@ Each SRAM's M4 supply pins are strapped by M5 over the macro.
 
 Static IR drop must stay within 2% of the supply on each rail (14 mV at 0.70 V), at 2 mW for each SRAM and the logic power of the workload simulation.
 The design is flat, and the whole 2% belongs to this level.
-Each rail is fed at stated points on the M9 mesh straps, which stand for the chip bumps, and the points are listed here once the grid is built.
+The block has no supply pads of its own, so the drop is judged from the chip's bumps down.
+Each rail is taken to have 16 µm bumps on a square grid of 50 µm pitch, with the VSS grid offset by half a pitch in both directions and both grids centred on the die.
+That gives each rail three columns and four rows of bumps over the block, and no bump of one rail closer than 35 µm to one of the other.
+A bump lands on every M9 strap of its rail that runs under its pad, and each such landing is one feed point of the sign-off run, at the strap's centre line and the pad's centre.
+The M9 straps are 10.8 µm apart for each rail, so every bump has one or two of them under it.
+``flow/feed_points.tcl`` prints the points from the grid, and ``signoff/dgu.toml`` lists them under ``[power]``.
+The drop from the bumps to the package is the chip's, and lies outside this figure.
 The strap pitches are set by static IR analysis, and the drop figure is the one reported by the sign-off run.
 
 Timing

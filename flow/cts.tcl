@@ -68,8 +68,9 @@ foreach inst [$block getInsts] {
 }
 puts "ungated clk leaf buffers: [llength $leaves]"
 
-# Each SRAM gets a buffer of its own beside the nearest ungated leaf buffer, driven from the
-# same net, so that its clock arrives with the flops' and the 25 fF pin loads no leaf net.
+# Each SRAM gets a buffer of its own, driven from the input net of the nearest ungated leaf
+# buffer and placed beside the SRAM's clock pin. Its clock then arrives with the leaf's flops,
+# and neither the long wire to the macro edge nor the 25 fF pin loads a leaf net.
 foreach sram $srams {
     lassign [[$sram findITerm clk] getAvgXY] - pin_x pin_y
     set best ""
@@ -89,11 +90,96 @@ foreach sram $srams {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     [$sram findITerm clk] connect $net
-    lassign [$best getLocation] x y
-    $buffer setLocation $x $y
+    set box [$sram getBBox]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - round(4.0 * $dbu) - [[$buffer getMaster] getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + round(4.0 * $dbu)}]
+    }
+    $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "%s clock from beside %s, %.1f um away" [$sram getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    puts [format "%s clock from the net of %s, %.1f um away" [$sram getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# scan order by clock leaf
+# Chains were stitched by location before the tree existed, so neighbours in a chain can sit on
+# leaves of different delay, and nearly every such shift path then needs hold buffers. Each chain
+# is reordered so that the flops of one leaf net follow each other, in the order in which the
+# leaves are first met. The first and last flops keep their places, so the scan ports and the
+# rule on the chain's last stage are untouched.
+set old_chains [open $build_dir/scan_chains.txt]
+set new_chains [open $build_dir/4_cts_scan_chains.txt w]
+set hops_before 0
+set hops_after 0
+while {[gets $old_chains line] >= 0} {
+    set names [lrange $line 4 end]
+    set insts [lmap name $names {$block findInst $name}]
+    set leaf_order [dict create]
+    set previous_leaf ""
+    foreach inst $insts {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $leaf_order $leaf]} {
+            dict set leaf_order $leaf [dict size $leaf_order]
+        }
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr hops_before
+        }
+        set previous_leaf $leaf
+    }
+    set middle {}
+    set position 0
+    foreach inst [lrange $insts 1 end-1] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        lappend middle [list [dict get $leaf_order $leaf] [incr position] $inst]
+    }
+    set order [concat [list [lindex $insts 0]] \
+        [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $middle]] {lindex $entry 2}] \
+        [list [lindex $insts end]]]
+
+    set old_inputs {}
+    foreach inst [lrange $order 1 end] {
+        set input [$inst findITerm SI]
+        lappend old_inputs [$input getNet]
+        $input disconnect
+    }
+    set previous_leaf ""
+    foreach inst $order {
+        if {$previous_leaf ne ""} {
+            [$inst findITerm SI] connect $source
+        }
+        set source [[$inst findITerm QN] getNet]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr hops_after
+        }
+        set previous_leaf $leaf
+    }
+
+    # Buffers that fed only the old scan inputs are removed.
+    foreach net $old_inputs {
+        while {[llength [$net getBTerms]] == 0} {
+            set driver ""
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set next [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $next
+        }
+    }
+    puts $new_chains [concat [lrange $line 0 3] [lmap inst $order {$inst getName}]]
+}
+close $old_chains
+close $new_chains
+puts "scan shift paths between clock leaves: $hops_before before reordering, $hops_after after"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -107,6 +193,41 @@ estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew.rpt
 report_clock_latency >> $build_dir/reports/cts_skew.rpt
 report_corner_timing "cts before repair" $summary
+
+# useful skew at the bitmap inputs
+# The bitmap budget is counted from the mean clock arrival, and the registers that capture it
+# sit on early leaves. Each of them that can give up the time in the paths that it launches gets
+# a clock buffer of its own, one leaf net at a time, so that the base keeps its reserve for the
+# later bitmap budget of the ECO. The ECO may not move clock arrivals, so the skew is set here.
+set captures {}
+foreach path [find_timing_paths -from [get_ports {sel_valid sel_bits[*]}] -path_delay max -corner slow \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    lappend captures [list $cell [get_property $path slack] [sta::sta_to_db_inst $cell]]
+}
+set late_clock_pins [dict create]
+foreach capture $captures {
+    lassign $capture cell slack inst
+    if {$slack >= 140 || [$inst findITerm CLK] eq "NULL"} continue
+    set launched [find_timing_paths -from $cell -path_delay max -corner slow]
+    set spare [expr {[llength $launched] > 0 ? [get_property [lindex $launched 0] slack] : 1000}]
+    if {$spare < 50} {
+        puts [format "%s keeps its clock: %.1f ps in, %.1f ps out" [$inst getName] $slack $spare]
+        continue
+    }
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    dict lappend late_clock_pins $clock_net [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+}
+set index 0
+dict for {clock_net pins} $late_clock_pins {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        -buffer_name clkbuf_bitmap_${index}_ -net_name clknet_bitmap_${index}_
+    puts "[llength $pins] bitmap registers on $clock_net delayed by one buffer"
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+report_corner_timing "cts after useful skew" $summary
 
 # timing repair at both corners
 # Setup is repaired in functional mode with scan_en at 0, and only on the worst tenth of the

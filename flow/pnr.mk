@@ -5,7 +5,7 @@ BUILD_DIR ?= build/dgu
 NETLIST ?= $(BUILD_DIR)/1_synth.v
 SDC_FILE ?= constraints/dgu_func.sdc
 PNR_VTS ?= L SL
-ROUTE_THREADS ?= 4
+ROUTE_THREADS ?= 12
 OPENROAD ?= openroad
 PNR_FLOW := flow
 

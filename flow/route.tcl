@@ -45,6 +45,8 @@ if {[check_antennas -report_file $build_dir/reports/route_antennas_global.rpt] >
     repair_antennas
 }
 
+write_db $build_dir/5_1_grt.odb
+
 # detailed route
 # The thread count is fixed by the make variable, since the router's result depends on it.
 set_thread_count $::env(ROUTE_THREADS)
@@ -62,11 +64,8 @@ if {[file exists $build_dir/reports/route_drc.rpt]} {
 }
 puts "detailed route violations: $violations"
 
-# The database is written before extraction, which drops the router's patches.
-if {$violations > 0} {
-    write_db $build_dir/5_route_violations.odb
-    error "detailed routing left $violations violations, written to 5_route_violations.odb"
-}
+# A database with violations is still written, so that fill, GDS and sign-off can run on it and
+# the markers can be read in the layout. Sign-off's DRC judges it.
 write_db $build_dir/5_route.odb
 
 # reports on extracted parasitics

@@ -16,6 +16,7 @@ place-3     192f26c  placement  +39.9    0        n/a      0        n/a    13,57
 cts-3       192f26c  CTS        +1.7     0        +14.6    n/a      n/a    n/a       `cts-3.rst <cts-3.rst>`_
 route-3     192f26c  global     -0.4     -0.4     +5.7     0        n/a    n/a       `route-3.rst <route-3.rst>`_
 route-3     192f26c  detailed   open     open     open     0        22,556 n/a       `route-3.rst <route-3.rst>`_
+cts-4       192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,079    `cts-4.rst <cts-4.rst>`_
 =========== ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC

@@ -54,3 +54,9 @@ scheme = "qualified"
 from = ["snapshot_value_reg"]
 gated_by = ["u_cdc.snapshot_ack_sync_reg"]
 reason = "the counter snapshot is held while its acknowledge passes the synchronizer, and the register side reads it only after that"
+
+# Feed points on the M9 straps under each rail's bumps, as printed by flow/feed_points.tcl.
+[power]
+mode = "func"
+sources.VDD = [["M9", 7.480, 12.400], ["M9", 7.480, 62.400], ["M9", 7.480, 112.400], ["M9", 7.480, 162.400], ["M9", 61.480, 12.400], ["M9", 50.680, 12.400], ["M9", 61.480, 62.400], ["M9", 50.680, 62.400], ["M9", 61.480, 112.400], ["M9", 50.680, 112.400], ["M9", 61.480, 162.400], ["M9", 50.680, 162.400], ["M9", 104.680, 12.400], ["M9", 104.680, 62.400], ["M9", 104.680, 112.400], ["M9", 104.680, 162.400]]
+sources.VSS = [["M9", 26.680, 37.400], ["M9", 26.680, 87.400], ["M9", 26.680, 137.400], ["M9", 26.680, 187.400], ["M9", 80.680, 37.400], ["M9", 80.680, 87.400], ["M9", 80.680, 137.400], ["M9", 80.680, 187.400], ["M9", 123.880, 37.400], ["M9", 123.880, 87.400], ["M9", 123.880, 137.400], ["M9", 123.880, 187.400]]

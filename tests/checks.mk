@@ -1,7 +1,7 @@
 CHECK_DIR ?= build/checks
 NETLIST_CHECKPOINT ?= 6_final
 CHECKPOINT_DIR ?= $(BUILD_DIR)
-SCAN_REPORT ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_REPORT ?= $(BUILD_DIR)/4_cts_scan_chains.txt
 SCAN_NETLIST := $(CHECK_DIR)/$(NETLIST_CHECKPOINT)
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 MODELS := $(sort $(wildcard tests/models/*.v))
