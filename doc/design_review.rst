@@ -93,7 +93,7 @@ Findings
      - medium
      - The channels narrow to no less than 8 µm when the outline is under 126 µm wide.
      - floorplan check at RTL freeze, with the outline computed from the measured cell area
-     - run place-1: core 128.95 um wide from 5,583 um2 of cells, so the channels stay at 12 um
+     - run place-3 on the frozen RTL: core 131.00 µm wide from 5,782 µm² of cells, so the channels stay at 12 µm and the floorplan check passes
    * - DR-13
      - A write register beside the macro gives about 28 ps of hold at FF against 50 × 1.1 + 8 = 63 ps, 35 ps short on each of the 640 write data pins.
      - low

@@ -1009,6 +1009,8 @@ module dgu_tb;
     longint rows;
     int gap_two;
     int gap_one;
+    int waited;
+    col_item_t late_words[$];
 
     retries_exact = 1'b0;
     sel_gap = 20;
@@ -1035,6 +1037,46 @@ module dgu_tb;
       shape = {16'h000F, 16'h0000, 16'h0000};
       run_chunk(24 + 8 * k, 11, 0, 0, shape, 1'b0, chunk);
       wait_idle(4000);
+    end
+    sel_gap = 20;
+    col_gap = 20;
+
+    // the later words of a chunk arrive only after its last group has fired,
+    // and the next chunk starts while the drop of those words still waits
+    sel_gap = 0;
+    col_gap = 0;
+    for (int k = 0; k < 2; k++) begin
+      rows = (k == 0) ? 24 : 48;
+      shape = {16'h000F, 16'h0000, 16'h0000};
+      make_chunk(rows, 11, 0, 0, shape, bitmap, words);
+      uniform_widths(words.size(), 11, widths);
+      submit(rows, bitmap, words, widths, 1'b0, 1'b1, first_chunk);
+      late_words.delete();
+      while (col_queue.size() > 1) begin
+        late_words.push_front(col_queue.pop_back());
+      end
+      start(rows);
+      waited = 0;
+      while (!chunk_first_present.exists(first_chunk) && waited < 300) begin
+        wait_cycles(1);
+        waited++;
+      end
+      $display("%0d-row chunk, codes in its first word: %s ahead of its other words", rows,
+               chunk_first_present.exists(first_chunk) ? "beat" : "no beat");
+      shape = {random_bits(60)};
+      make_chunk(100, 7, 0, 0, shape, bitmap, words);
+      uniform_widths(words.size(), 7, widths);
+      submit(100, bitmap, words, widths, 1'b0, 1'b1, chunk);
+      while (col_queue.size() > 0) begin
+        late_words.push_back(col_queue.pop_front());
+      end
+      start(100);
+      wait_cycles(40);
+      while (late_words.size() > 0) begin
+        col_queue.push_back(late_words.pop_front());
+      end
+      wait_idle(4000);
+      expect_reg(STATUS, 32'h8, 32'h0, "WIDTH_ERROR after late words of another width");
     end
     sel_gap = 20;
     col_gap = 20;
@@ -1696,6 +1738,28 @@ module dgu_tb;
     check_counters("after the pending start");
   endtask
 
+  // each pair gives the two bitmap beats of a 32-row chunk, and every chunk
+  // must show the latency of the first
+  task automatic same_latency(const ref logic [31:0] pairs[$], input string what);
+    logic [15:0] shape[$];
+    int chunk;
+    int reference_latency;
+    reference_latency = -1;
+    foreach (pairs[i]) begin
+      shape = {pairs[i][31:16], pairs[i][15:0]};
+      run_chunk(32, 11, 1, 0, shape, 1'b1, chunk);
+      wait_idle(2000);
+      if (reference_latency < 0) begin
+        reference_latency = chunk_worst_latency[chunk];
+      end else if (chunk_worst_latency[chunk] != reference_latency) begin
+        fail($sformatf("beats %h %h: latency %0d, %0d for beats %h %h", shape[0], shape[1],
+                       chunk_worst_latency[chunk], reference_latency, pairs[0][31:16],
+                       pairs[0][15:0]));
+      end
+    end
+    $display("%s: latency %0d", what, reference_latency);
+  endtask
+
   // latency with gaps in the bitmap stream
   task automatic test_latency();
     logic [15:0] shape[$];
@@ -1704,10 +1768,12 @@ module dgu_tb;
     logic [3:0] widths[$];
     int chunk;
     int first_chunk;
-    int reference_latency;
     logic [31:0] pairs[$];
+    logic [31:0] short_pairs[$];
     pairs = {32'h0FFF_000F, 32'h47FF_000F, 32'h87FF_000F, 32'h0FFF_0017, 32'h0FFF_0027,
              32'h47FF_0017, 32'h4FFF_0007, 32'h0FFF_0B01};
+    short_pairs = {32'h01FF_003F, 32'h01FF_FC00, 32'h01FF_F800, 32'h03FF_F800, 32'h0FFF_0B00,
+                   32'h07FF_0C01, 32'h01FF_7E00};
     sink_mode = SINK_READY;
     col_gap = 0;
     for (int k = 0; k < 3; k++) begin
@@ -1745,20 +1811,11 @@ module dgu_tb;
     // a final group that takes the rest of a dense head and the whole final
     // beat issues at once, whichever rows of the two beats hold the survivors
     sel_gap = 0;
-    reference_latency = -1;
-    foreach (pairs[i]) begin
-      shape = {pairs[i][31:16], pairs[i][15:0]};
-      run_chunk(32, 11, 1, 0, shape, 1'b1, chunk);
-      wait_idle(2000);
-      if (reference_latency < 0) begin
-        reference_latency = chunk_worst_latency[chunk];
-      end else if (chunk_worst_latency[chunk] != reference_latency) begin
-        fail($sformatf("beats %h %h: latency %0d, %0d for beats %h %h", shape[0], shape[1],
-                       chunk_worst_latency[chunk], reference_latency, pairs[0][31:16],
-                       pairs[0][15:0]));
-      end
-    end
-    $display("head and final beat in one group: latency %0d", reference_latency);
+    same_latency(pairs, "head and final beat in one group");
+
+    // the same with fewer than eight values in that group, so the last beat
+    // does not queue behind a full one and shows any extra group
+    same_latency(short_pairs, "head and final beat in one short group");
 
     // dense chunk boundary with the next start pending. Each dense beat may
     // wait only for the two groups of the beat before it.
