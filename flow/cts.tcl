@@ -194,41 +194,6 @@ report_clock_skew > $build_dir/reports/cts_skew.rpt
 report_clock_latency >> $build_dir/reports/cts_skew.rpt
 report_corner_timing "cts before repair" $summary
 
-# useful skew at the bitmap inputs
-# The bitmap budget is counted from the mean clock arrival, and the registers that capture it
-# sit on early leaves. Each of them that can give up the time in the paths that it launches gets
-# a clock buffer of its own, one leaf net at a time, so that the base keeps its reserve for the
-# later bitmap budget of the ECO. The ECO may not move clock arrivals, so the skew is set here.
-set captures {}
-foreach path [find_timing_paths -from [get_ports {sel_valid sel_bits[*]}] -path_delay max -corner slow \
-        -group_path_count 1000 -endpoint_path_count 1] {
-    set cell [get_cells -of_objects [get_property $path endpoint]]
-    lappend captures [list $cell [get_property $path slack] [sta::sta_to_db_inst $cell]]
-}
-set late_clock_pins [dict create]
-foreach capture $captures {
-    lassign $capture cell slack inst
-    if {$slack >= 140 || [$inst findITerm CLK] eq "NULL"} continue
-    set launched [find_timing_paths -from $cell -path_delay max -corner slow]
-    set spare [expr {[llength $launched] > 0 ? [get_property [lindex $launched 0] slack] : 1000}]
-    if {$spare < 50} {
-        puts [format "%s keeps its clock: %.1f ps in, %.1f ps out" [$inst getName] $slack $spare]
-        continue
-    }
-    set clock_net [[[$inst findITerm CLK] getNet] getName]
-    dict lappend late_clock_pins $clock_net [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-}
-set index 0
-dict for {clock_net pins} $late_clock_pins {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-        -buffer_name clkbuf_bitmap_${index}_ -net_name clknet_bitmap_${index}_
-    puts "[llength $pins] bitmap registers on $clock_net delayed by one buffer"
-    incr index
-}
-detailed_placement
-estimate_parasitics -placement
-report_corner_timing "cts after useful skew" $summary
-
 # timing repair at both corners
 # Setup is repaired in functional mode with scan_en at 0, and only on the worst tenth of the
 # failing endpoints to bound its run time. For hold, scan_en is freed, so that the shift paths

@@ -40,7 +40,12 @@ $(eval $(call pnr_stage,3_2_scan,scan.tcl,$(BUILD_DIR)/3_1_global.odb,SCAN_STEP=
 $(eval $(call pnr_stage,3_place,place.tcl,$(BUILD_DIR)/3_2_scan.odb $(SDC_FILE),PLACE_STEP=detail))
 $(eval $(call pnr_stage,4_cts,cts.tcl,$(BUILD_DIR)/3_place.odb $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,))
 $(eval $(call pnr_stage,5_route,route.tcl,$(BUILD_DIR)/4_cts.odb $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,ROUTE_THREADS=$(ROUTE_THREADS)))
-$(eval $(call pnr_stage,6_final,final.tcl,$(BUILD_DIR)/5_route.odb $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,))
+$(eval $(call pnr_stage,5_2_repair,route_repair.tcl,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,))
+$(eval $(call pnr_stage,6_final,final.tcl,$(BUILD_DIR)/5_2_repair.odb $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,))
+
+$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb $(PNR_FLOW)/extract.tcl
+	EXTRACT_CHECKPOINT=5_route $(OPENROAD) -no_init -exit $(PNR_FLOW)/extract.tcl > $(BUILD_DIR)/logs/5_route_spef.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/5_route_spef.log; rm -f $@; exit 1; }
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(PNR_FLOW)/stream_gds.py
 	klayout -zz -r $(PNR_FLOW)/stream_gds.py -rd design=dgu \
@@ -96,7 +101,7 @@ check-vt-bad: $(BUILD_DIR)/6_final.odb
 	fi
 
 clean-pnr:
-	rm -f $(BUILD_DIR)/[2-6]_*.odb $(BUILD_DIR)/6_final.* $(BUILD_DIR)/*.digest $(BUILD_DIR)/place.png
+	rm -f $(BUILD_DIR)/[2-6]_*.odb $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/6_final.* $(BUILD_DIR)/*.digest $(BUILD_DIR)/place.png
 
 # hand-off views of the routed block
 VIEW_DIR ?= build/views
@@ -105,5 +110,6 @@ views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(PNR_FLOW)/views.tcl
 	VIEW_CHECKPOINT=6_final VIEW_CORNER=SS VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -no_init -exit $(PNR_FLOW)/views.tcl > $(BUILD_DIR)/logs/views_ss.log 2>&1
 	VIEW_CHECKPOINT=6_final VIEW_CORNER=FF VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -no_init -exit $(PNR_FLOW)/views.tcl > $(BUILD_DIR)/logs/views_ff.log 2>&1
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/dgu.gds
+	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/dgu.v
 	cp $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/dgu.spef
 	cp constraints/dgu_func.sdc constraints/dgu_shift.sdc $(VIEW_DIR)/

@@ -42,8 +42,7 @@ read_sdc $view_dir/dgu_view.sdc
 set name [string tolower $corner]
 write_timing_model -library_name dgu_$name $view_dir/dgu_$name.lib
 
-# corner-free views, from the slow session
+# abstract, from the slow session
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/dgu.lef
-    write_verilog $view_dir/dgu.v
 }

@@ -87,4 +87,18 @@ skew is bounded by the 80 ps target and has 2.4 ps left at SS. The ``sel_`` inpu
 118.9 ps, still short of the 130 ps reserve, set by ``beat_bits_reg[6]``, whose own path
 to the compaction stage has no time to give.
 
+The port registers break the sign-off window
+--------------------------------------------
+
+Sign-off holds every register on a port path to the mean clock arrival within 5% of the
+period (50 ps at 1.0 GHz), at every corner. The mean that ``at_mean_arrival`` uses is
+303.9 ps at SS, midway between early and late arrivals. The delayed bitmap registers reach
+376 ps late, about 358 ps midway, so they stand about 54 ps after the mean and would fail
+that check. The buffers on their clock pins are therefore taken out again in cts-5, and the
+``sel_`` reserve is left to the ECO's own repair.
+
+The routing run on this tree (route-4) was stopped in its fourth detailed-routing
+iteration to free the machine for cts-5. Its counts were 22,456 markers after iteration 0,
+5,107 after iteration 1 and 4,119 after iteration 2.
+
 Not checked: skew, hold and budgets on routed parasitics.

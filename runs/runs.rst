@@ -17,6 +17,8 @@ cts-3       192f26c  CTS        +1.7     0        +14.6    n/a      n/a    n/a  
 route-3     192f26c  global     -0.4     -0.4     +5.7     0        n/a    n/a       `route-3.rst <route-3.rst>`_
 route-3     192f26c  detailed   open     open     open     0        22,556 n/a       `route-3.rst <route-3.rst>`_
 cts-4       192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,079    `cts-4.rst <cts-4.rst>`_
+route-4     192f26c  detailed   n/a      n/a      n/a      0        4,119  n/a       `cts-4.rst <cts-4.rst>`_
+cts-5       192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,077    `cts-5.rst <cts-5.rst>`_
 =========== ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
