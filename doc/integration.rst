@@ -63,10 +63,11 @@ port path inside the block is one register and its wire.
 Power
 =====
 
-The block's supply pins ``VDD`` and ``VSS`` are on M9 straps. The block's own static drop
-is held to a share of the 2% per rail that the chip allows, and the chip-level grid must
-keep its own drop to the rest. The feed points and the figure are stated in
-*Biak-DGU specification*.
+The block's supply pins ``VDD`` and ``VSS`` are on M9 straps. Its static drop is judged
+from bump sites on those straps, 16 µm bumps on a 50 µm grid for each rail, and is held
+to 2% per rail from there. The drop above the bumps belongs to the package and the chip.
+A chip whose bumps sit elsewhere over the block must feed each rail's straps at least as
+densely. The sites and the figure are stated in *Biak-DGU specification*.
 
 Scan
 ====
