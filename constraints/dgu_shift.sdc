@@ -54,6 +54,16 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0:14]}]
 set_output_delay {*}$core_clock -max 4000 [get_ports {scan_out[0:14]}]
 set_input_delay {*}$register_clock -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_clock -max 4000 -add_delay [get_ports scan_en]
+# scan_en is timed against clk at the clk flops and against reg_clk at the chain 15 flops.
+# Across the two trees it keeps a bound of one shift period, because the crossed pairs compare
+# it with the other tree's latency, about 200 ps apart, which no tester edge sees.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# the same bound for the clk timing of scan_en at the reg_clk flops
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# no hold relation for scan_en from reg_clk to the clk flops
+set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# no hold relation for scan_en from clk to the reg_clk flops
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[15]}]
 set_input_delay {*}$register_clock -max 4000 [get_ports {scan_in[15]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[15]}]

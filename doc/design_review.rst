@@ -87,7 +87,7 @@ Findings
      - medium
      - Mirrors serve the highest pending lane in parallel with the bank's lowest, the matrices are registered in REQ, ARB may use SLVT, a MEM stage registers the SRAM inputs at the channel mouths, and the north row is placed MX and R180.
      - placed timing of these paths at SS in the first placement run, bench run test=conflicts, and the arbitration model (``make model``)
-     - run cts-3: arbiter loop +268 ps, grant to SRAM inputs +153 ps, SRAM read +303 ps at SS with the clock tree; models pass
+     - routed database of signoff-1, extracted, at SS: arbiter loop +260.5 ps, grant to SRAM inputs +151.4 ps, SRAM read +334.3 ps; models pass
    * - DR-12
      - A row of five macros needs 119.6 µm, so at 3:2 and 50% utilization the rows no longer fit below 3,706 µm² of cells.
      - medium
@@ -99,7 +99,7 @@ Findings
      - low
      - The hold budget is stated, hold buffers and repeaters are allowed in the channels, and 1,000 to 2,000 of them are in the size estimate.
      - FF hold of the SRAM inputs in the first routed run
-     - +15.2 ps at FF after the clock tree and hold repair, on placement estimates (run cts-3); the routed figure is open
+     - routed database of signoff-1 at FF: -3.9 ps at the chip enable of mirror 1, with every write data pin met; the repair stage after routing now buffers each SRAM input under 5 ps
 
 Second reading
 ==============

@@ -2,6 +2,7 @@ read_db $::env(BUILD_DIR)/$::env(IMAGE_CHECKPOINT).odb
 
 # The GUI leaves out cells smaller than a pixel, so the picture is drawn from the database:
 # cell area per 1 um bin in grey, macros in green, soft keep-outs in blue, pins in red.
+# Fillers and taps are left out, so that a filled database shows its logic.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -15,6 +16,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {![$inst isPlaced]} continue
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} continue
     set box [$inst getBBox]
     set x [expr {int(([$box xMin] + [$box xMax]) / 2 / $dbu)}]
     set y [expr {int(([$box yMin] + [$box yMax]) / 2 / $dbu)}]

@@ -19,7 +19,13 @@ route-3     192f26c  detailed   open     open     open     0        22,556 n/a  
 cts-4       192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,079    `cts-4.rst <cts-4.rst>`_
 route-4     192f26c  detailed   n/a      n/a      n/a      0        4,119  n/a       `cts-4.rst <cts-4.rst>`_
 cts-5       192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,077    `cts-5.rst <cts-5.rst>`_
+route-5     192f26c  global     -21.0    -21.3    +10.1    0        n/a    n/a       `route-5.rst <route-5.rst>`_
+route-5     192f26c  detailed   +12.4    0        -3.9     0        0      n/a       `route-5.rst <route-5.rst>`_
+signoff-1   192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-1.rst <signoff-1.rst>`_
 =========== ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
-figure of route-3 is the router's count after its first iteration, not a final count.
+figures of route-3 and route-4 are the router's counts after an early iteration of runs
+that were stopped, not final counts. From route-5 on, timing is on routed parasitics, and
+the signoff rows give the sign-off command's own figures, with the standard-cell area
+that it measures (fill and taps excluded).

@@ -7,45 +7,55 @@ looks each code up in a 2,048-entry dictionary of 64-bit values held in eight SR
 and two mirrors, and returns the values in row order, eight to a 512-bit beat. It is
 hardened flat in ASAP7 at 1.0 GHz with eight lanes and ten `fakeram_256x64` SRAMs.
 
-![placed layout](runs/place.png)
+![routed layout](runs/final.png)
 
-The picture is the placed database of the run named in the table below: SRAMs in green,
-channel keep-outs in blue, cell area per square micron in grey, pins in red.
+The picture is the final database of run route-5 (commit 192f26c RTL, flow of commit
+bb287cd): SRAMs in green, channel keep-outs in blue, cell area per square micron in grey
+with fillers and taps left out, pins in red.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 192f26c. The bench, the
-constraints and the flow through the clock tree and global routing have run on the full
-design; detailed routing of run route-5 is in progress, and the whole sign-off run waits
-for its database. Figures come from the runs in [runs/](runs/runs.rst), each named with
-its commit.
+The design is **not signed off**. The RTL is frozen at commit 192f26c. The base revision
+has been routed with no router marker (route-5), streamed to GDS, and run through the
+whole sign-off once (signoff-1): 24 checks pass, and IR drop, hold, two constraint checks
+and the run record fail. Each miss stands in `signoff/pending`. The figures below are
+those of signoff-1 unless a run is named, and were read at commit bb287cd.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +1.5 ps after the clock tree, -21.0 ps on global-route parasitics after repair; routed figure open | cts-5, route-5 (192f26c) |
-| hold, FF and SS, 8 ps uncertainty | slack >= 0 | +14.0 ps FF after the clock tree, +10.1 ps FF on global-route parasitics; SRAM input hold at FF +14.0 ps | cts-5, route-5 (192f26c) |
-| clock skew, flops and SRAM clock pins | 80 ps | 76.9 ps SS after the clock tree (estimated wires) | cts-5 (192f26c) |
-| port registers within 50 ps of the mean clock arrival | 5% of the period | latest about +40 ps midway at SS (estimated wires) | cts-5 (192f26c) |
-| `sel_` and `val_` port reserve for the ECO | 130 ps | after the clock tree: +96.3 ps `sel_` inputs (short by 33.7 ps), +204.8 `sel_ready`, +153.8 `val_ready`, +307.2 `val_` outputs | cts-5 (192f26c) |
-| `dict_` port reserve for the ECO | 150 ps | after the clock tree: +199.9 ps inputs, +302.4 ps `dict_ready` | cts-5 (192f26c) |
-| conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | bench (503d0bc) |
-| conflict-free latency | <= 13 cycles | 12 | bench (503d0bc) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +12.4 ps setup at SS, functional mode; shift mode +442.9 ps | signoff-1 (bb287cd) |
+| hold, FF and SS, 8 ps uncertainty | slack >= 0 | functional: +15.1 ps SS, -3.9 ps FF at the chip enable of mirror 1; shift: -136 ps SS from `scan_en` across the clocks | signoff-1 (bb287cd) |
+| clock skew, flops and SRAM clock pins | 80 ps | 49.5 ps (sign-off); 63.0 ps SS and 43.5 ps FF (`flow/report_clock.tcl`, late arrivals) | signoff-1 (bb287cd) |
+| port registers near the mean clock arrival | 50 ps | 26.5 ps | signoff-1 (bb287cd) |
+| `sel_` and `val_` port reserve for the ECO | 130 ps | routed: +112.4 ps `sel_` inputs (short by 17.6 ps), +212.7 `sel_ready`, +169.4 `val_ready`, +289.0 `val_` outputs | `flow/report_paths.tcl` on signoff-1's database |
+| `dict_` port reserve for the ECO | 150 ps | routed: +217.7 ps inputs, +323.5 ps `dict_ready` | `flow/report_paths.tcl` on signoff-1's database |
+| conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | signoff-1 |
+| conflict-free latency | <= 13 cycles | 12 | signoff-1 |
 | lanes | 6 to 10 | 8 | |
-| standard cells | about 50,000 (estimate) | 47,626 synthesized, 48,514 placed, 53,475 after the clock tree with 3,566 hold buffers | place-3, cts-5 |
-| outline | rectangle 3:2, long edges west and east, 50% start | core 131.00 x 195.48 um (1.492), die 133.16 x 199.80 um; 50.0% at floorplan, 53% placed | place-3 |
-| scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`), reordered by clock leaf after the tree; 44 clock gates | cts-5 |
-| SLVT share | <= 35% of cells | 27.6% synthesized, 19.5% after the clock tree | place-3, cts-4 |
-| routing layers | signals M1 to M7, M8 and M9 for power | global routing M2 to M7 with no overflow; detailed routing in progress | route-5 (192f26c) |
-| static IR drop at 2 mW per SRAM | <= 2% per rail | open; bump feed points are stated in the specification | |
-| sign-off | SIGNOFF PASS | lock, design, bench, mutants (29 of 30, 20 of 20) and coverage (lines 99.9%, branches 99.8%) pass; the early run passes; the rest is open | bench (503d0bc), place-3 |
+| standard cells | about 50,000 (estimate) | 47,626 synthesized, 53,526 placed in the final database (6,932 um2) | signoff-1 |
+| outline | rectangle 3:2, long edges west and east, 50% start | core 131.00 x 195.48 um (1.492), die 133.16 x 199.80 um (26,606 um2); 50.0% at floorplan, 55.0% final | signoff-1 |
+| scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`) shift through on the final netlist; 44 clock gates | `make check-scan` on signoff-1's database |
+| SLVT share | <= 35% of cells | 19.8% | `make check-vt` on signoff-1's database |
+| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 454,491 um; no router marker, DRC and LVS pass | signoff-1 |
+| static IR drop at 2 mW per SRAM | <= 2% per rail | VDD 3.94%, VSS 2.68% from the stated bump sites, with 4.88 mW per SRAM | signoff-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, slack, constrained, exceptions and record fail; the other 24 checks pass | signoff-1 |
 | ECO revision | own limits and frozen checks | not started | |
 
 ## Open items
 
-- Detailed routing, fill, GDS and the whole sign-off run of the base revision, including
-  IR drop, DRC and LVS.
-- The `sel_` inputs hold 96.3 ps after the clock tree, short of the 130 ps that the base
-  keeps for the ECO's 650 ps budget. Delaying their registers' clocks was tried (cts-4) and
+- IR drop misses 2% on both rails. The M8 and M9 straps (1.6 um at a 10.8 um pitch) are
+  too thin for 62 mW on this die, and the floorplan stage must widen them. The SRAMs are
+  analysed at 4.88 mW each, because the limits add 2 mW to the power that their Liberty
+  view already gives (2.88 mW), while the target names 2 mW per SRAM.
+- One functional hold miss at FF (-3.9 ps). The repair stage after routing now puts a
+  buffer before every endpoint under 5 ps, and that database has not yet been signed off.
+- Shift-mode hold from `scan_en` across the two clock trees. The shift SDC now bounds the
+  crossed pairs without a hold check; an STA session on the signoff-1 database with it
+  reads +9.95 ps at SS, but sign-off has not run on it.
+- `runs/signoff.csv` has not been recorded, since no whole run has yet been free of
+  fixes in progress.
+- The `sel_` inputs hold 112.4 ps routed, short of the 130 ps that the base keeps for
+  the ECO's 650 ps budget. Delaying their registers' clocks was tried (cts-4) and
   put them outside the 50 ps window that sign-off allows port registers.
 - One mutant survives, the entry mux of `dgu_sel_in` for a pop of one, which is argued
   invisible at the ports: nothing is accepted while the queue holds three beats, and the
@@ -88,4 +98,7 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make views` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views` |
 
 `build/` holds every result and is rebuilt from the committed files. A stage runs again
-when the content of its inputs changes.
+when the content of its inputs changes. Detailed routing runs on 12 threads
+(`ROUTE_THREADS`), since its result depends on the count, and needs about 24 GB and
+100 minutes. Placement repeats exactly: a rebuild from the committed scripts gave
+databases identical to those of place-3.
