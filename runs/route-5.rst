@@ -50,14 +50,22 @@ global-route parasitics, so no threshold swap was needed::
     routed fast: setup wns 254.7 tns 0.0, hold wns -3.9 tns -3.9
 
 The one hold miss at FF is the chip enable of mirror 1, a flop and the ``scan_en`` gate
-straight into the SRAM's 50 ps hold window. The first final database (written without a
-hold repair, and signed off as run signoff-1) keeps it. The repair stage was then given a
-buffer before each endpoint under 5 ps of hold at FF, with the other cells locked, and an
-incremental route of the nets at those pins. It found six::
+straight into the SRAM's 50 ps hold window. The final database (run signoff-1) keeps it.
 
-    hold buffer before u_mirror1.u_ram/ce_in
-    hold buffer before u_mirror1.u_ram/wd_in[43]
-    hold buffer before u_return_xbar.slot_value_reg[69]/SI
-    hold buffer before u_bank5.u_ram/wd_in[43]
-    hold buffer before u_bank4.u_ram/wd_in[43]
-    hold buffer before u_mirror1.u_ram/wd_in[40]
+Two repairs were tried on the routed database and neither is in the flow:
+
+- A buffer before each endpoint under 5 ps of hold at FF, with the other cells locked,
+  and an incremental route of the nets at those pins. It found six endpoints (the chip
+  enable and three write data pins of mirror 1, bank 4 and bank 5, and one scan input),
+  left 354 markers after two incremental iterations, and then stopped on pins that it had
+  not touched::
+
+      [ERROR DRT-1231] Pin u_packer.stage_data_reg\[249\]/SI does not have access point
+      [ERROR DRT-1231] Pin u_packer.skid_data_reg\[155\]/SI does not have access point
+
+- The SLVT twin of mirror 1's clock buffer, which needs no new wire, brings the SRAM
+  clock 3.8 ps earlier and leaves -0.06 ps (an STA session on the signoff-1 database).
+
+The next attempt tears up the wires of the nets that DRT-1231 names as well, or gives the
+SRAM inputs a larger hold margin in the repair after global routing, where buffers cost no
+incremental route.

@@ -47,8 +47,9 @@ those of signoff-1 unless a run is named, and were read at commit bb287cd.
   too thin for 62 mW on this die, and the floorplan stage must widen them. The SRAMs are
   analysed at 4.88 mW each, because the limits add 2 mW to the power that their Liberty
   view already gives (2.88 mW), while the target names 2 mW per SRAM.
-- One functional hold miss at FF (-3.9 ps). The repair stage after routing now puts a
-  buffer before every endpoint under 5 ps, and that database has not yet been signed off.
+- One functional hold miss at FF (-3.9 ps, the chip enable of mirror 1). A buffered
+  repair on the routed database stopped with DRT-1231, and a threshold swap of the SRAM's
+  clock buffer alone leaves -0.06 ps ([route-5](runs/route-5.rst)).
 - Shift-mode hold from `scan_en` across the two clock trees. The shift SDC now bounds the
   crossed pairs without a hold check; an STA session on the signoff-1 database with it
   reads +9.95 ps at SS, but sign-off has not run on it.
