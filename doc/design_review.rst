@@ -99,7 +99,7 @@ Findings
      - low
      - The hold budget is stated, hold buffers and repeaters are allowed in the channels, and 1,000 to 2,000 of them are in the size estimate.
      - FF hold of the SRAM inputs in the first routed run
-     - routed database of signoff-1 at FF: -3.9 ps at the chip enable of mirror 1, with every write data pin met; the repair stage after routing now buffers each SRAM input under 5 ps
+     - routed database of signoff-1 at FF: -3.9 ps at the chip enable of mirror 1, with every write data pin met; open, listed in the pending list with the repairs tried
 
 Second reading
 ==============

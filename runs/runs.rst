@@ -22,6 +22,7 @@ cts-5       192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,07
 route-5     192f26c  global     -21.0    -21.3    +10.1    0        n/a    n/a       `route-5.rst <route-5.rst>`_
 route-5     192f26c  detailed   +12.4    0        -3.9     0        0      n/a       `route-5.rst <route-5.rst>`_
 signoff-1   192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-1.rst <signoff-1.rst>`_
+signoff-2   192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-2.rst <signoff-2.rst>`_
 =========== ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
