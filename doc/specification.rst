@@ -305,10 +305,26 @@ The block has no supply pads of its own, so the drop is judged from the chip's b
 Each rail is taken to have 16 µm bumps on a square grid of 50 µm pitch, with the VSS grid offset by half a pitch in both directions and both grids centred on the die.
 That gives each rail three columns and four rows of bumps over the block, and no bump of one rail closer than 35 µm to one of the other.
 A bump lands on every M9 strap of its rail that runs under its pad, and each such landing is one feed point of the sign-off run, at the strap's centre line and the pad's centre.
-The M9 straps are 10.8 µm apart for each rail, so every bump has one or two of them under it.
+The M9 straps are 6.0 µm apart for each rail, so every bump has two or three of them under it.
 ``flow/feed_points.tcl`` prints the points from the grid, and ``signoff/dgu.toml`` lists them under ``[power]``.
 The drop from the bumps to the package is the chip's, and lies outside this figure.
 The strap pitches are set by static IR analysis, and the drop figure is the one reported by the sign-off run.
+
+=========== ============= ========== ==================================================
+Layer       Width         Pitch      Role
+=========== ============= ========== ==================================================
+M1, M2      0.018 µm      rows       cell rails
+M5          0.12 µm       5.4 µm     rails to M6; 2.16 µm over each SRAM
+M6          0.288 µm      5.4 µm     horizontal, into each SRAM's M5 straps
+M7          0.544 µm      5.4 µm     vertical
+M8, M9      1.8 µm        6.0 µm     mesh under the bumps, 1.0 µm between straps
+=========== ============= ========== ==================================================
+
+The SRAMs set the grid.
+They draw 49 mW of the 62 mW of the workload, in two rows along the north and south edges, and the north row lies up to 35 µm from the nearest VDD bump row.
+With M6 and M7 at 10.8 µm and M8 and M9 straps of 1.6 µm the drop reached 3.9% on VDD at the north row.
+M6 and M7 carry under 4% of the signal tracks, so their pitch is halved, and M8 and M9, which carry no signal, are filled to 1.8 µm straps.
+Straps of 1.8 µm stay under the 1.805 µm width at which the LEF asks for two cuts, and keep the 1.0 µm spacing of wide metal on those layers.
 
 Timing
 ======

@@ -12,17 +12,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, pins on M9
-# At 2 mW over each 702 um2 SRAM the load is about 4 uA/um2, and the logic is taken to draw
-# the same. With crossings every 10.8 um, each of the M6, M7 and M8 spans then adds under 1 mV,
-# and rails and M5 about 1 mV together, against 14 mV (2% of 0.7 V).
+# The first routed grid (M6 and M7 at 10.8 um, M8 and M9 straps of 1.6 um) dropped 27.6 mV
+# at the north SRAM row with each SRAM drawing 4.88 mW. M6 and M7 carry under 4% of the
+# signal tracks, so their pitch is halved, which doubles the vias into each SRAM's M5 straps.
+# M8 and M9 carry no signal and are filled to 1.8 um straps at 6.0 um, against the 1.0 um
+# spacing that wide metal needs there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

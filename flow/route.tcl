@@ -24,12 +24,14 @@ report_corner_timing "global route" $summary
 # repair on global route parasitics
 # scan_en is freed for the electrical repair and the hold repair, as at placement and CTS.
 # Setup repair again covers only the worst tenth of the failing endpoints, to bound its run time.
+# Routed hold at FF came out 14 ps below this estimate at the mirror 1 chip enable, so the
+# hold margin is 20 ps here.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
