@@ -87,7 +87,7 @@ Findings
      - medium
      - Mirrors serve the highest pending lane in parallel with the bank's lowest, the matrices are registered in REQ, ARB may use SLVT, a MEM stage registers the SRAM inputs at the channel mouths, and the north row is placed MX and R180.
      - placed timing of these paths at SS in the first placement run, bench run test=conflicts, and the arbitration model (``make model``)
-     - routed database of signoff-1, extracted, at SS: arbiter loop +260.5 ps, grant to SRAM inputs +151.4 ps, SRAM read +334.3 ps; models pass
+     - routed database of signoff-4, extracted, at SS: arbiter loop +273.3 ps, grant to SRAM inputs +135.4 ps, SRAM read +319.6 ps; models pass
    * - DR-12
      - A row of five macros needs 119.6 µm, so at 3:2 and 50% utilization the rows no longer fit below 3,706 µm² of cells.
      - medium
@@ -99,7 +99,7 @@ Findings
      - low
      - The hold budget is stated, hold buffers and repeaters are allowed in the channels, and 1,000 to 2,000 of them are in the size estimate.
      - FF hold of the SRAM inputs in the first routed run
-     - routed database of signoff-1 at FF: -3.9 ps at the chip enable of mirror 1, with every write data pin met; open, listed in the pending list with the repairs tried
+     - routed database of signoff-4 at FF: every SRAM input pin met, the worst at +11.3 ps, after a 20 ps hold margin in the repair after global routing (signoff-1 had left the chip enable of mirror 1 at -3.9 ps)
 
 Second reading
 ==============

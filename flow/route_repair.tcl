@@ -21,6 +21,63 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
 report_corner_timing "after threshold swaps" $summary
 
+# slew on routed wires
+# The electrical repair ran on global-route estimates, and a few routed nets come out near the
+# 320 ps limit of the library. The drivers of pins over 300 ps are swapped for their SLVT
+# twins, which drive harder in the same outline. Clock drivers are left alone.
+set_max_transition 300 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers [dict create]
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+        if {![get_property $driver is_clock]} {
+            dict set slew_drivers [get_full_name [$driver instance]] 1
+        }
+    }
+}
+set swapped 0
+foreach name [dict keys $slew_drivers] {
+    set cell [get_property [get_cells $name] ref_name]
+    if {![string match *_ASAP7_75t_L $cell]} continue
+    replace_cell [get_cells $name] [regsub {_L$} $cell {_SL}]
+    incr swapped
+}
+puts "drivers of pins over 300 ps swapped to SLVT: $swapped"
+report_check_types -max_slew -violators
+
+# ECO port reserve
+# The base keeps 130 ps of setup slack on the sel_ and val_ port paths, because the ECO adds
+# 100 ps to their external delays. Every LVT cell on such a path with less than 145 ps is
+# swapped for its SLVT twin. Flops and clock gates keep their threshold, so that no clock
+# arrival moves.
+set reserve_paths [list \
+    [list -from [get_ports {sel_valid sel_bits* val_ready}]] \
+    [list -to [get_ports {sel_ready val_valid val_data* val_count* val_last}]]]
+set reserve_cells [dict create]
+foreach selection $reserve_paths {
+    foreach path_end [find_timing_paths {*}$selection -path_delay max -corner slow \
+            -group_path_count 1000 -endpoint_path_count 20 -slack_max 145] {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name [$pin instance]]
+            if {$name ne ""} {
+                dict set reserve_cells $name 1
+            }
+        }
+    }
+}
+set swapped 0
+foreach name [dict keys $reserve_cells] {
+    set cell [get_property [get_cells $name] ref_name]
+    if {[string match SDF* $cell] || [string match ICG* $cell] || ![string match *_ASAP7_75t_L $cell]} continue
+    replace_cell [get_cells $name] [regsub {_L$} $cell {_SL}]
+    incr swapped
+}
+puts "port path cells swapped to SLVT: $swapped"
+report_corner_timing "after port path swaps" $summary
+
 # The database is checked for anything other than a swap before it is written.
 check_placement -verbose
 write_db $build_dir/5_2_repair.odb

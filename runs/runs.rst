@@ -23,6 +23,11 @@ route-5     192f26c  global     -21.0    -21.3    +10.1    0        n/a    n/a  
 route-5     192f26c  detailed   +12.4    0        -3.9     0        0      n/a       `route-5.rst <route-5.rst>`_
 signoff-1   192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-1.rst <signoff-1.rst>`_
 signoff-2   192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-2.rst <signoff-2.rst>`_
+cts-6       192f26c  CTS        +1.8     0        -23.3    n/a      n/a    n/a       `route-6.rst <route-6.rst>`_
+route-6     192f26c  global     +2.0     0        +18.2    0        n/a    n/a       `route-6.rst <route-6.rst>`_
+route-6     192f26c  detailed   +10.1    0        +8.4     0        0      n/a       `route-6.rst <route-6.rst>`_
+signoff-3   192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-3.rst <signoff-3.rst>`_
+signoff-4   192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-4.rst <signoff-4.rst>`_
 =========== ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC

@@ -899,14 +899,15 @@ module dgu_tb;
 
   // bring-up
 
-  // outputs are judged only once each reset has had its edges.
+  // outputs are judged only once each reset has had its edges. reg_rst_n is held for five
+  // reg_clk cycles, since a reset must last at least four cycles of its domain's clock.
   task automatic power_on();
     east_quiet = 1'b1;
     rst_fall_cycle = 0;
     reg_rst_fall = 0;
     #(period_ns * 3.3);
     started = 1'b1;
-    wait_cycles(12);
+    wait_reg_cycles(5);
     #(period_ns * 0.41);
     reg_rst_n = 1'b1;
     wait_cycles(3);
