@@ -19,7 +19,7 @@ The base revision is **signed off**: `signoff run signoff/dgu.toml` ended with S
 (run signoff-4), with an empty pending list, and `runs/signoff.csv` holds its figures. The
 RTL is frozen at commit 192f26c. The ECO revision has not been started. The figures below
 are those of run signoff-4 and of the project's own checks on the same database, built by
-the flow of the commit that added [runs/signoff-4.rst](runs/signoff-4.rst).
+the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
