@@ -45,6 +45,7 @@ synth: $(BUILD)/1_synth.v
 ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk
 include tests/checks.mk
+include flow/eco.mk
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
@@ -102,8 +103,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff: final views check-floorplan check-clock check-vt check-scan check-x
-	$(SIGNOFF)
+signoff: final views eco eco-views check-floorplan check-clock check-vt check-scan check-x check-eco
+	$(SIGNOFF); base=$$?; \
+	signoff run signoff/dgu_eco.toml -j $(SIGNOFF_JOBS); eco=$$?; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 # models
 ifneq ($(wildcard model/murphi/model.mk),)

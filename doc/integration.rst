@@ -24,6 +24,10 @@ constraints    ``build/views/dgu_func.sdc``,        functional and scan shift mo
                ``build/views/dgu_shift.sdc``
 ============== ==================================== ===========================================
 
+``make eco-views`` writes the same set for the ECO revision in ``build/views-eco``, with the
+ECO's functional SDC and the ECO scripts (``eco.tcl``, ``eco_route.tcl``, ``eco_clean.tcl``,
+``eco_final.tcl``) beside them.
+
 The timing views are written from an SDC without ``set_driving_cell``, because the block's
 own driver would otherwise be counted into every arc. Each corner is written in a session
 of its own, because a session with both corners loaded gives the fast view the slow

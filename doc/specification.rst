@@ -468,6 +468,14 @@ The ECO changes no RTL, no clock buffer, no macro and no other pin, and stays eq
 
 It is a script on the routed base database.
 The script adds, resizes or moves data-path cells, at most 4% of the instances, and then routes incrementally.
+``flow/eco.tcl`` places each ``dict_`` pin on the south edge with the x position, layer and size that it had on the north edge, so the bit order and pitch are those of the base.
+The port buffers between each pin and its register are moved to the mirror image of their base positions about the middle of the core, which puts them in the south channel under the new pin.
+Every other cell stays locked while the moved cells are legalized.
+The wires of the changed nets are removed, and global and detailed routing then run incrementally on the base routing.
+During detailed routing every clock net is held as a special net with the shapes of its base routing, because the router otherwise rips up and reroutes clock nets near its markers and moves the arrivals at their flops (run eco-1).
+The clock routing is attached again unchanged after the route.
+The detailed route runs in ``flow/eco_route.tcl``, in a session that reads the globally routed ECO as DEF, because the router crashed on the base database with held nets (run eco-2).
+``make eco`` builds the revision in ``build/dgu-eco``, and ``make eco-views`` writes its hand-off views.
 The clock arrival of each flop must stay within 5 ps of the base at each corner, and a script of the project checks it.
 The ECO has its own configuration ``signoff/dgu_eco.toml``.
 It includes the ECO targets in ``signoff/dgu_eco.limits.toml`` ahead of the locked ``signoff/dgu.limits.toml``, so that the tighter port entries bind first, and it has a ``[frozen]`` table.

@@ -31,10 +31,21 @@ if {[file exists $build_dir/$checkpoint.spef]} {
 
 # The timing view is written from a copy of the SDC without set_driving_cell, because
 # write_timing_model would count the driving cell into every arc.
+# A constraint file that sources another one from its own folder is expanded in place.
+proc sdc_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set pattern {^source \[file join \[file dirname \[info script\]\] (\S+)\]$}
+    while {[regexp -line -indices $pattern $text line name]} {
+        set included [sdc_text [file join [file dirname $path] [string range $text {*}$name]]]
+        set text [string replace $text {*}$line $included]
+    }
+    return $text
+}
+
 set ::clock_tree_built 1
-set source [open $::env(SDC_FILE)]
-set constraints [regsub -all -line {^set_driving_cell .*$} [read $source] ""]
-close $source
+set constraints [regsub -all -line {^set_driving_cell .*$} [sdc_text $::env(SDC_FILE)] ""]
 set copy [open $view_dir/dgu_view.sdc w]
 puts $copy $constraints
 close $copy

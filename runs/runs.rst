@@ -5,33 +5,38 @@ Each row is one run of the flow on the RTL of the commit named. Setup figures ar
 the functional mode, hold figures at FF, in ps. Overflow is that of global routing (an
 estimate at placement). Area is the standard-cell area that the stage reports.
 
-=========== ======== ========== ======== ======== ======== ======== ====== ========= ==============================
-Run         Commit   Stage      WNS      TNS      Hold     Overflow DRC    Area um2  Record
-=========== ======== ========== ======== ======== ======== ======== ====== ========= ==============================
-place-1     c9ed07f  placement  -98.9    -36,586  n/a      0        n/a    13,444    `place-1.rst <place-1.rst>`_
-place-2     0597e22  placement  +22.9    0        n/a      0        n/a    13,553    `place-2.rst <place-2.rst>`_
-route-1     c9ed07f  CTS        -41.5    -2,995   +14.6    n/a      n/a    n/a       `route-1.rst <route-1.rst>`_
-route-1     c9ed07f  global     -47.3    -5,819   +9.2     0        n/a    n/a       `route-1.rst <route-1.rst>`_
-place-3     192f26c  placement  +39.9    0        n/a      0        n/a    13,575    `place-3.rst <place-3.rst>`_
-cts-3       192f26c  CTS        +1.7     0        +14.6    n/a      n/a    n/a       `cts-3.rst <cts-3.rst>`_
-route-3     192f26c  global     -0.4     -0.4     +5.7     0        n/a    n/a       `route-3.rst <route-3.rst>`_
-route-3     192f26c  detailed   open     open     open     0        22,556 n/a       `route-3.rst <route-3.rst>`_
-cts-4       192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,079    `cts-4.rst <cts-4.rst>`_
-route-4     192f26c  detailed   n/a      n/a      n/a      0        4,119  n/a       `cts-4.rst <cts-4.rst>`_
-cts-5       192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,077    `cts-5.rst <cts-5.rst>`_
-route-5     192f26c  global     -21.0    -21.3    +10.1    0        n/a    n/a       `route-5.rst <route-5.rst>`_
-route-5     192f26c  detailed   +12.4    0        -3.9     0        0      n/a       `route-5.rst <route-5.rst>`_
-signoff-1   192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-1.rst <signoff-1.rst>`_
-signoff-2   192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-2.rst <signoff-2.rst>`_
-cts-6       192f26c  CTS        +1.8     0        -23.3    n/a      n/a    n/a       `route-6.rst <route-6.rst>`_
-route-6     192f26c  global     +2.0     0        +18.2    0        n/a    n/a       `route-6.rst <route-6.rst>`_
-route-6     192f26c  detailed   +10.1    0        +8.4     0        0      n/a       `route-6.rst <route-6.rst>`_
-signoff-3   192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-3.rst <signoff-3.rst>`_
-signoff-4   192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-4.rst <signoff-4.rst>`_
-=========== ======== ========== ======== ======== ======== ======== ====== ========= ==============================
+============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
+Run           Commit   Stage      WNS      TNS      Hold     Overflow DRC    Area um2  Record
+============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
+place-1       c9ed07f  placement  -98.9    -36,586  n/a      0        n/a    13,444    `place-1.rst <place-1.rst>`_
+place-2       0597e22  placement  +22.9    0        n/a      0        n/a    13,553    `place-2.rst <place-2.rst>`_
+route-1       c9ed07f  CTS        -41.5    -2,995   +14.6    n/a      n/a    n/a       `route-1.rst <route-1.rst>`_
+route-1       c9ed07f  global     -47.3    -5,819   +9.2     0        n/a    n/a       `route-1.rst <route-1.rst>`_
+place-3       192f26c  placement  +39.9    0        n/a      0        n/a    13,575    `place-3.rst <place-3.rst>`_
+cts-3         192f26c  CTS        +1.7     0        +14.6    n/a      n/a    n/a       `cts-3.rst <cts-3.rst>`_
+route-3       192f26c  global     -0.4     -0.4     +5.7     0        n/a    n/a       `route-3.rst <route-3.rst>`_
+route-3       192f26c  detailed   open     open     open     0        22,556 n/a       `route-3.rst <route-3.rst>`_
+cts-4         192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,079    `cts-4.rst <cts-4.rst>`_
+route-4       192f26c  detailed   n/a      n/a      n/a      0        4,119  n/a       `cts-4.rst <cts-4.rst>`_
+cts-5         192f26c  CTS        +1.5     0        +14.0    n/a      n/a    14,077    `cts-5.rst <cts-5.rst>`_
+route-5       192f26c  global     -21.0    -21.3    +10.1    0        n/a    n/a       `route-5.rst <route-5.rst>`_
+route-5       192f26c  detailed   +12.4    0        -3.9     0        0      n/a       `route-5.rst <route-5.rst>`_
+signoff-1     192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-1.rst <signoff-1.rst>`_
+signoff-2     192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-2.rst <signoff-2.rst>`_
+cts-6         192f26c  CTS        +1.8     0        -23.3    n/a      n/a    n/a       `route-6.rst <route-6.rst>`_
+route-6       192f26c  global     +2.0     0        +18.2    0        n/a    n/a       `route-6.rst <route-6.rst>`_
+route-6       192f26c  detailed   +10.1    0        +8.4     0        0      n/a       `route-6.rst <route-6.rst>`_
+signoff-3     192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-3.rst <signoff-3.rst>`_
+signoff-4     192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-4.rst <signoff-4.rst>`_
+eco-1         192f26c  ECO        +1.6     0        +7.4     0        0      n/a       `eco-1.rst <eco-1.rst>`_
+eco-2         192f26c  ECO        crashed  n/a      n/a      0        0      n/a       `eco-2.rst <eco-2.rst>`_
+eco-3         192f26c  ECO        +4.8     0        +8.0     0        0      n/a       `eco-3.rst <eco-3.rst>`_
+signoff-eco-1 192f26c  final      +4.8     0        +11.8    0        28     7,248     `eco-3.rst <eco-3.rst>`_
+============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
 figures of route-3 and route-4 are the router's counts after an early iteration of runs
 that were stopped, not final counts. From route-5 on, timing is on routed parasitics, and
 the signoff rows give the sign-off command's own figures, with the standard-cell area
-that it measures (fill and taps excluded).
+that it measures (fill and taps excluded). The ECO rows are on the ECO's own budgets, and
+the DRC figure of signoff-eco-1 is the routing check's count of corner spacing errors.

@@ -17,7 +17,7 @@ out, pins in red.
 
 The base revision is **signed off**: `signoff run signoff/dgu.toml` ended with SIGNOFF PASS
 (run signoff-4), with no sign-off item pending, and `runs/signoff.csv` holds its figures. The
-RTL is frozen at commit 192f26c. The ECO revision has not been started. The figures below
+RTL is frozen at commit 192f26c. The ECO revision is not signed off yet (see Open items). The figures below
 are those of run signoff-4 and of the project's own checks on the same database, built by
 the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
 
@@ -39,7 +39,7 @@ the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
 | routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 460,169 um; no router marker, DRC and LVS pass | signoff-4 |
 | static IR drop at 2 mW per SRAM | <= 2% per rail | VDD 1.11%, VSS 1.01% from the stated bump sites, with 4.88 mW per SRAM | signoff-4 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-4 |
-| ECO revision | own limits and frozen checks | not started | |
+| ECO revision | own limits and frozen checks, clock arrival within 5 ps of the base | not signed off: 8.35 ps arrival change, 28 corner spacing errors and 18 slew errors in eco-3; frozen, timing (+4.8 ps setup, +11.8 ps hold) and 0.57% of instances changed pass | signoff-eco-1 |
 
 ## Open items
 
@@ -60,7 +60,12 @@ the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
   input reaches.
 - The Murphi models run at two lanes, since three lanes did not finish in five minutes;
   `model/murphi/README.rst` says what they leave out.
-- The ECO revision has not been started.
+- The ECO revision is not signed off. Its scripts (`flow/eco.tcl`, `flow/eco_route.tcl`,
+  `flow/eco_clean.tcl`) move the `dict_` pins and their port buffers and route
+  incrementally with the clock nets held. In eco-3 the new wires beside the held clock
+  trunks moved clock arrivals by up to 8.35 ps at SS, the router left 28 corner spacing
+  errors against the held clock wires, and a moved input buffer broke the slew limit
+  ([eco-3](runs/eco-3.rst)).
 
 ## Layout of the repository
 
@@ -90,8 +95,10 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: bench, mutants and coverage, synthesis through placement with its setup checks, early sign-off and the floorplan check |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every stage to GDS, the hand-off views, the project's own checks and the whole sign-off run |
+| `make signoff` | every stage to GDS for both revisions, the hand-off views, the project's own checks and the whole sign-off run of each revision |
 | `make views` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views` |
+| `make eco`, `make eco-views` | the ECO revision on the routed base (`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/eco_clean.tcl`, `flow/eco_final.tcl`) in `build/dgu-eco`, and its hand-off views with the ECO scripts in `build/views-eco` |
+| `make check-eco` | the clock arrival of every flop and SRAM clock pin against the base at SS and FF, and the skew, SLVT and scan checks on the ECO database |
 
 `build/` holds every result and is rebuilt from the committed files. A stage runs again
 when the content of its inputs changes. Detailed routing runs on 12 threads
