@@ -52,9 +52,9 @@ foreach net [$block getNets] {
 }
 
 # The root and trunk nets carry the tree's double spacing rule, which the router does not apply
-# to special wiring. Their segments on M2 and above are widened by the extra spacing across
-# their run, unless that would touch another clock net, so that new wires keep the base's
-# distance from them.
+# to special wiring. Their segments on M4 and above, where nearly all of them run, are widened
+# by the extra spacing across their run, unless that would touch another clock net, so that
+# new wires keep the base's distance from them. Below M4 the widening took pin access away.
 foreach item $shapes {
     lassign $item net kind object
     if {[llength [$net getSWires]] == 0} {
@@ -69,7 +69,7 @@ foreach item $shapes {
     }
     lassign [lrange $item 3 6] x1 y1 x2 y2
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$object getName] ne "M1" && [$rule getLayerRule $object] ne "NULL"} {
+    if {$rule ne "NULL" && [$object getRoutingLevel] >= 4 && [$rule getLayerRule $object] ne "NULL"} {
         set extra [expr {[[$rule getLayerRule $object] getSpacing] - [$object getSpacing]}]
         if {$x2 - $x1 > $y2 - $y1} {
             set wide [list $x1 [expr {$y1 - $extra}] $x2 [expr {$y2 + $extra}]]

@@ -52,7 +52,9 @@ the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
   placement and route ([signoff-3](runs/signoff-3.rst)).
 - The hold repair after the clock tree stops at -23.3 ps on mirror 1's address pins
   (RSZ-0064), and the repair after global routing closes them. Why the first one stops
-  was not found ([route-6](runs/route-6.rst)).
+  was not found ([route-6](runs/route-6.rst)). On the CTS database the worst of those
+  paths already has six hold buffers and 722 ps of setup slack at SS, so setup headroom is
+  not what stops the repair.
 - One mutant survives, the entry mux of `dgu_sel_in` for a pop of one. Sign-off proves it
   equivalent: nothing is accepted while the queue holds three beats, and the entry that
   it writes is replaced before it is read.
@@ -104,5 +106,7 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 when the content of its inputs changes. Detailed routing runs on 12 threads
 (`ROUTE_THREADS`), since its result depends on the count. The routing stage took
 170 minutes and 27 GB in route-6. Placement repeated exactly when it was last tested,
-in place-3, where a rebuild gave identical databases. The route-6 databases have not
-been rebuilt a second time.
+in place-3, where a rebuild gave identical databases, and a clean clone of commit 3da5d74
+rebuilt the synthesized netlist and the floorplan, placement and clock tree databases
+identical to those of route-6 (same MD5). Its routing stage was stopped to free memory for
+the ECO, so the routed databases have not been rebuilt a second time.
