@@ -473,7 +473,8 @@ The port buffers between each pin and its register are moved to the mirror image
 Every other cell stays locked while the moved cells are legalized.
 The wires of the changed nets are removed, and global and detailed routing then run incrementally on the base routing.
 During detailed routing every clock net is held as a special net with the shapes of its base routing, because the router otherwise rips up and reroutes clock nets near its markers and moves the arrivals at their flops (run eco-1).
-The clock routing is attached again unchanged after the route.
+Held shapes of the trunk nets on M4 and above are widened by the extra spacing of the tree's spacing rule, which the router applies to regular nets only.
+The clock routing is attached again unchanged after the route, and a last detailed route with every net regular mends the spacing to the clock wires that the router could not see while they were held.
 The detailed route runs in ``flow/eco_route.tcl``, in a session that reads the globally routed ECO as DEF, because the router crashed on the base database with held nets (run eco-2).
 ``make eco`` builds the revision in ``build/dgu-eco``, and ``make eco-views`` writes its hand-off views.
 The clock arrival of each flop must stay within 5 ps of the base at each corner, and a script of the project checks it.

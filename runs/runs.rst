@@ -32,6 +32,8 @@ eco-1         192f26c  ECO        +1.6     0        +7.4     0        0      n/a
 eco-2         192f26c  ECO        crashed  n/a      n/a      0        0      n/a       `eco-2.rst <eco-2.rst>`_
 eco-3         192f26c  ECO        +4.8     0        +8.0     0        0      n/a       `eco-3.rst <eco-3.rst>`_
 signoff-eco-1 192f26c  final      +4.8     0        +11.8    0        28     7,248     `eco-3.rst <eco-3.rst>`_
+eco-4         192f26c  ECO        stopped  n/a      n/a      0        92     n/a       `eco-4.rst <eco-4.rst>`_
+eco-5         192f26c  ECO        stopped  n/a      n/a      0        427    n/a       `eco-5.rst <eco-5.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -39,4 +41,5 @@ figures of route-3 and route-4 are the router's counts after an early iteration 
 that were stopped, not final counts. From route-5 on, timing is on routed parasitics, and
 the signoff rows give the sign-off command's own figures, with the standard-cell area
 that it measures (fill and taps excluded). The ECO rows are on the ECO's own budgets, and
-the DRC figure of signoff-eco-1 is the routing check's count of corner spacing errors.
+the DRC figure of signoff-eco-1 is the routing check's count of corner spacing errors. The
+DRC figures of eco-4 and eco-5 are the router's markers when it stopped.

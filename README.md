@@ -39,7 +39,7 @@ the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
 | routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 460,169 um; no router marker, DRC and LVS pass | signoff-4 |
 | static IR drop at 2 mW per SRAM | <= 2% per rail | VDD 1.11%, VSS 1.01% from the stated bump sites, with 4.88 mW per SRAM | signoff-4 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-4 |
-| ECO revision | own limits and frozen checks, clock arrival within 5 ps of the base | not signed off: 8.35 ps arrival change, 28 corner spacing errors and 18 slew errors in eco-3; frozen, timing (+4.8 ps setup, +11.8 ps hold) and 0.57% of instances changed pass | signoff-eco-1 |
+| ECO revision | own limits and frozen checks, clock arrival within 5 ps of the base | not signed off: clock arrivals move by up to 8.35 ps (eco-3) and 11.11 ps (eco-5); on eco-3 sign-off failed routing and DRC (corner spacing) and slew, while timing (+4.8 ps setup, +11.8 ps hold), frozen and the 0.57% goal passed | signoff-eco-1, eco-5 |
 
 ## Open items
 
@@ -63,11 +63,16 @@ the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
 - The Murphi models run at two lanes, since three lanes did not finish in five minutes;
   `model/murphi/README.rst` says what they leave out.
 - The ECO revision is not signed off. Its scripts (`flow/eco.tcl`, `flow/eco_route.tcl`,
-  `flow/eco_clean.tcl`) move the `dict_` pins and their port buffers and route
-  incrementally with the clock nets held. In eco-3 the new wires beside the held clock
-  trunks moved clock arrivals by up to 8.35 ps at SS, the router left 28 corner spacing
-  errors against the held clock wires, and a moved input buffer broke the slew limit
-  ([eco-3](runs/eco-3.rst)).
+  `flow/eco_clean.tcl`) move the `dict_` pins and their port buffers, buffer the nets that
+  the move lengthens, and route incrementally with the clock nets held. The clock arrival
+  check fails, because rerouted signal wires change the coupling of the clock nets: the new
+  dictionary wires beside the west-third clock roots moved arrivals by up to 8.35 ps
+  ([eco-3](runs/eco-3.rst)), and widening the held trunks pushed neighbours away and made
+  every arrival 7.2 ps early on average ([eco-5](runs/eco-5.rst)). On eco-3 the router also
+  left 28 corner spacing errors against the held clock wires, and a moved input buffer broke
+  the slew limit. The committed scripts are those of eco-5, whose clean-up route stopped
+  with DRT-1231, so no final database has been built with them yet, and `make eco` and
+  `make signoff` stop at that stage.
 
 ## Layout of the repository
 
