@@ -16,7 +16,7 @@ check_log = ! grep -HE '$(UNMATCHED)' $(1)
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan place cts route final bench model ci ci-flow check-setup-bad early early-synth check-floorplan signoff clean FORCE
+.PHONY: all synth floorplan place cts route final bench model ci ci-flow check-setup-bad early early-synth check-floorplan signoff signoff-base signoff-eco clean FORCE
 
 all: final
 
@@ -103,10 +103,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff: final views eco eco-views check-floorplan check-clock check-vt check-scan check-x check-eco
-	$(SIGNOFF); base=$$?; \
-	signoff run signoff/dgu_eco.toml -j $(SIGNOFF_JOBS); eco=$$?; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+# The base is signed off first, and the ECO revision is built on its database afterwards.
+signoff: signoff-base signoff-eco
+
+signoff-base: final views check-floorplan check-clock check-vt check-scan check-x
+	$(SIGNOFF)
+
+signoff-eco: signoff-base eco eco-views check-eco
+	signoff run signoff/dgu_eco.toml -j $(SIGNOFF_JOBS)
 
 # models
 ifneq ($(wildcard model/murphi/model.mk),)

@@ -21,6 +21,11 @@ markers. Clock nets were among them. The clock arrival check then failed at SS::
 
     SS: largest change 6.78 ps at u_unpack.skid_record_reg[3]/CLK, limit 5.0 ps, 465 pins over it or unmatched
 
+The check had first been run on the base against a copy of its own arrivals in which one
+flop arrives 6 ps later (``make check-arrival-bad``), and rejected it as it must::
+
+    SS: largest change 6.00 ps at beat_bits_reg[0]/CLK, limit 5.0 ps, 1 pins over it or unmatched
+
 Of the 6,451 flop and SRAM clock pins, 1,892 moved by more than 2 ps and 465 by more than
 5 ps, most of them in the unpack skid, the lane compare and the SRAM address registers.
 Timing itself stayed positive.

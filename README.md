@@ -71,8 +71,8 @@ the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
   every arrival 7.2 ps early on average ([eco-5](runs/eco-5.rst)). On eco-3 the router also
   left 28 corner spacing errors against the held clock wires, and a moved input buffer broke
   the slew limit. The committed scripts are those of eco-5, whose clean-up route stopped
-  with DRT-1231, so no final database has been built with them yet, and `make eco` and
-  `make signoff` stop at that stage.
+  with DRT-1231, so no final database has been built with them yet, and `make eco` stops
+  at that stage (`make signoff` signs off the base before it).
 
 ## Layout of the repository
 
@@ -102,7 +102,7 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: bench, mutants and coverage, synthesis through placement with its setup checks, early sign-off and the floorplan check |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every stage to GDS for both revisions, the hand-off views, the project's own checks and the whole sign-off run of each revision |
+| `make signoff` | every stage to GDS for both revisions, the hand-off views, the project's own checks and the whole sign-off run of each revision (`make signoff-base` for the base alone) |
 | `make views` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views` |
 | `make eco`, `make eco-views` | the ECO revision on the routed base (`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/eco_clean.tcl`, `flow/eco_final.tcl`) in `build/dgu-eco`, and its hand-off views with the ECO scripts in `build/views-eco` |
 | `make check-eco` | the clock arrival of every flop and SRAM clock pin against the base at SS and FF, and the skew, SLVT and scan checks on the ECO database |
