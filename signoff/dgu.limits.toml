@@ -96,3 +96,8 @@ min = 1.0
 [[goal]]
 figure = "bench_conflict_free_latency_cycles"
 max = 13
+
+# outline at RTL freeze: 50% starting utilization, 3:2, long edges west and east
+[[goal]]
+figure = "die_area_um2"
+max = 26607
