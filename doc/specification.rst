@@ -309,6 +309,8 @@ The M9 straps are 6.0 µm apart for each rail, so every bump has two or three of
 ``flow/feed_points.tcl`` prints the points from the grid, and ``signoff/dgu.toml`` lists them under ``[power]``.
 The drop from the bumps to the package is the chip's, and lies outside this figure.
 The strap pitches are set by static IR analysis, and the drop figure is the one reported by the sign-off run.
+The analysis charges each SRAM 4.88 mW, which is the 2.88 mW of its Liberty view at the workload plus the 2 mW that the limits add on top.
+That figure bounds the 2 mW of the requirement from above, so a grid that meets 2% at it meets the requirement too.
 
 =========== ============= ========== ==================================================
 Layer       Width         Pitch      Role

@@ -28,6 +28,7 @@ route-6       192f26c  global     +2.0     0        +18.2    0        n/a    n/a
 route-6       192f26c  detailed   +10.1    0        +8.4     0        0      n/a       `route-6.rst <route-6.rst>`_
 signoff-3     192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-3.rst <signoff-3.rst>`_
 signoff-4     192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-4.rst <signoff-4.rst>`_
+signoff-5     192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-5.rst <signoff-5.rst>`_
 eco-1         192f26c  ECO        +1.6     0        +7.4     0        0      n/a       `eco-1.rst <eco-1.rst>`_
 eco-2         192f26c  ECO        crashed  n/a      n/a      0        0      n/a       `eco-2.rst <eco-2.rst>`_
 eco-3         192f26c  ECO        +4.8     0        +8.0     0        0      n/a       `eco-3.rst <eco-3.rst>`_
