@@ -1,18 +1,6 @@
 set checkpoint 5_eco_route
 source [file dirname [info script]]/common.tcl
 set block [ord::get_db_block]
-
-# last route with every net regular
-# The router keeps no corner spacing to special wiring, so new wires can end diagonally too
-# close to a held clock wire. With the clock nets regular again it mends those spots and
-# reroutes only the few clock segments beside them.
-foreach net [$block getNets] {
-    $net clearGuides
-}
-read_guides $build_dir/5_eco_grt.guide
-remove_fillers
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $build_dir/reports/eco_clean_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 # fill and final database

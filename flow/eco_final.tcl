@@ -16,3 +16,13 @@ report_corner_timing "ECO final" $summary
 report_clock_skew > $build_dir/reports/eco_skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build_dir/reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $build_dir/reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco_electrical.rpt
+
+# clock nets, for the capacitance comparison with the base
+set file [open $build_dir/reports/clock_nets.txt w]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        puts $file [$net getName]
+    }
+}
+close $file

@@ -1,32 +1,77 @@
 set platform_dir $::env(PLATFORM_DIR)
 set eco_dir $::env(ECO_DIR)
+set round $::env(ECO_ROUND)
 set_thread_count $::env(ROUTE_THREADS)
 
-# design from the global route of the ECO
+# design from the global route of the ECO, or from the previous round
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(PNR_VTS) {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
-read_def $eco_dir/5_eco_grt.def
+if {$round == 1} {
+    read_def $eco_dir/5_eco_grt.def
+} else {
+    read_def $eco_dir/5_eco_route_[expr {$round - 1}].def
+}
 read_guides $eco_dir/5_eco_grt.guide
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-# clock nets held as special wiring
-# The router rips up routed nets near its remaining markers from its fourth pass on, and a
-# rerouted clock net moves the arrival at its flops. Each clock net is therefore turned into a
-# special net whose shapes are those of its routing, which the router keeps as fixed, and its
-# own routing is detached and put back afterwards.
-set clock_wires {}
-set clock_shapes 0
-set widened 0
+# nets of the ECO
+# The first round routes every net that eco.tcl left without wiring. Later rounds route again
+# the ECO nets that the check after the previous round found in a marker.
+set eco_nets {}
+if {$round == 1} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend eco_nets $net
+    }
+    set file [open $eco_dir/eco_nets.txt w]
+    puts $file [join [lsort [lmap net $eco_nets {$net getName}]] \n]
+    close $file
+} else {
+    set file [open $eco_dir/eco_nets.txt]
+    set all_eco_nets [split [string trim [read $file]] \n]
+    close $file
+    set markers {}
+    for {set previous 1} {$previous < $round} {incr previous} {
+        set file [open $eco_dir/reports/eco_markers_$previous.txt]
+        set last [split [string trim [read $file]] \n]
+        close $file
+        set markers [concat $markers $last]
+    }
+    set marked [dict create]
+    foreach marker $last {
+        foreach name [lrange $marker 6 end] {
+            if {$name in $all_eco_nets} {
+                dict set marked $name 1
+            }
+        }
+    }
+    foreach name [dict keys $marked] {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        lappend eco_nets $net
+    }
+}
+set routed [dict create]
+foreach net $eco_nets {
+    dict set routed [$net getName] 1
+}
+puts "round $round: [llength $eco_nets] ECO nets to route"
 
-# Shapes of every clock net, in 2 um bins for the overlap test below.
-set bin 2000
-set shapes {}
-array set binned {}
+# every other net held as special wiring
+# The router rips up routed nets near its markers and moves the clock trunks, so every net
+# that the ECO did not change becomes a special net whose shapes are those of its routing.
+# Its own routing is detached and put back afterwards, unchanged.
+set held {}
+set held_shapes 0
+set clock_shapes {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} continue
+    set special [odb::dbSWire_create $net ROUTED]
     set itr [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -35,115 +80,170 @@ foreach net [$block getNets] {
         while {[$itr getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
             if {[$shape isVia]} {
-                lappend shapes [list $net via [$shape getTechVia] {*}[$shape getViaXY]]
-                continue
-            }
-            set layer [$shape getTechLayer]
-            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            lappend shapes [list $net segment $layer {*}$box]
-            lassign $box x1 y1 x2 y2
-            for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
-                for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
-                    lappend binned([$layer getName],$x,$y) [list $net {*}$box]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+            } else {
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                odb::dbSBox_create $special [$shape getTechLayer] {*}$box NONE
+                if {[$net getSigType] eq "CLOCK"} {
+                    lappend clock_shapes [list [$shape getTechLayer] {*}$box]
                 }
             }
+            incr held_shapes
         }
     }
-}
-
-# The root and trunk nets carry the tree's double spacing rule, which the router does not apply
-# to special wiring. Their segments on M4 and above, where nearly all of them run, are widened
-# by the extra spacing across their run, unless that would touch another clock net, so that
-# new wires keep the base's distance from them. Below M4 the widening took pin access away.
-foreach item $shapes {
-    lassign $item net kind object
-    if {[llength [$net getSWires]] == 0} {
-        odb::dbSWire_create $net ROUTED
-    }
-    set special [lindex [$net getSWires] 0]
-    if {$kind eq "via"} {
-        lassign [lrange $item 3 4] via_x via_y
-        odb::dbSBox_create $special $object $via_x $via_y NONE
-        incr clock_shapes
-        continue
-    }
-    lassign [lrange $item 3 6] x1 y1 x2 y2
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$object getRoutingLevel] >= 4 && [$rule getLayerRule $object] ne "NULL"} {
-        set extra [expr {[[$rule getLayerRule $object] getSpacing] - [$object getSpacing]}]
-        if {$x2 - $x1 > $y2 - $y1} {
-            set wide [list $x1 [expr {$y1 - $extra}] $x2 [expr {$y2 + $extra}]]
-        } else {
-            set wide [list [expr {$x1 - $extra}] $y1 [expr {$x2 + $extra}] $y2]
-        }
-        lassign $wide w1 v1 w2 v2
-        set clear 1
-        for {set x [expr {$w1 / $bin}]} {$x <= $w2 / $bin && $clear} {incr x} {
-            for {set y [expr {$v1 / $bin}]} {$y <= $v2 / $bin && $clear} {incr y} {
-                if {![info exists binned([$object getName],$x,$y)]} continue
-                foreach other $binned([$object getName],$x,$y) {
-                    lassign $other other_net o1 p1 o2 p2
-                    if {$other_net ne $net && $o1 < $w2 && $o2 > $w1 && $p1 < $v2 && $p2 > $v1} {
-                        set clear 0
-                        break
-                    }
-                }
-            }
-        }
-        if {$clear} {
-            lassign $wide x1 y1 x2 y2
-            incr widened
-        }
-    }
-    odb::dbSBox_create $special $object $x1 $y1 $x2 $y2 NONE
-    incr clock_shapes
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
     $wire detach
     $net clearGuides
     $net setSpecial
-    lappend clock_wires $net $wire
+    lappend held $net $wire
 }
-puts "clock nets held: [expr {[llength $clock_wires] / 2}], shapes: $clock_shapes, widened for spacing: $widened"
+puts "nets held: [expr {[llength $held] / 2}], shapes: $held_shapes"
 
-# No moved pin may lie on a held clock shape, since the router could not clear it.
-set blocked 0
-foreach bterm [$block getBTerms] {
-    if {![string match dict_* [$bterm getName]]} continue
-    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    foreach {net wire} $clock_wires {
-        foreach special [$net getSWires] {
-            foreach box [$special getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne [$pin_box getTechLayer]} continue
-                if {[$box xMin] < [$pin_box xMax] && [$box xMax] > [$pin_box xMin]
-                    && [$box yMin] < [$pin_box yMax] && [$box yMax] > [$pin_box yMin]} {
-                    puts "[$bterm getName] lies on clock net [$net getName]"
-                    incr blocked
+# keep-out around the ECO's pins
+# No obstruction below may cover a pin of an ECO net, or the router finds no access to it.
+set margin [expr {[$tech getDbUnitsPerMicron]}]
+set pin_boxes {}
+foreach net $eco_nets {
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+set bin 4000
+array set pin_bins {}
+foreach box $pin_boxes {
+    lassign $box x1 y1 x2 y2
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+            lappend pin_bins($x,$y) $box
+        }
+    }
+}
+proc near_eco_pin {x1 y1 x2 y2} {
+    global bin pin_bins
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+            if {![info exists pin_bins($x,$y)]} continue
+            foreach box $pin_bins($x,$y) {
+                lassign $box p1 q1 p2 q2
+                if {$p1 < $x2 && $p2 > $x1 && $q1 < $y2 && $q2 > $y1} {
+                    return 1
                 }
             }
         }
     }
-}
-if {$blocked > 0} {
-    error "$blocked moved pins lie on clock routing"
+    return 0
 }
 
-# detailed route of the changed nets
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $eco_dir/reports/eco_drc.rpt -verbose 1
+# tracks beside the clock wires
+# A new wire beside a clock wire adds coupling and moves the arrival at every flop behind it.
+# The two tracks on either side of each clock segment are obstructed on its own layer, so that
+# new wires run three tracks away or more, and only the base's own neighbours stay.
+set tracks 2
+set obstructions {}
+set skipped 0
+foreach item $clock_shapes {
+    lassign $item layer x1 y1 x2 y2
+    if {[$layer getRoutingLevel] < 2} continue
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set reach [expr {$tracks * [$layer getPitchY]}]
+    } else {
+        set reach [expr {$tracks * [$layer getPitchX]}]
+    }
+    set x_mid [expr {($x1 + $x2) / 2}]
+    set y_mid [expr {($y1 + $y2) / 2}]
+    if {$x2 - $x1 >= $y2 - $y1} {
+        set band [list [expr {$x1 - $reach}] [expr {$y_mid - $reach}] [expr {$x2 + $reach}] [expr {$y_mid + $reach}]]
+    } else {
+        set band [list [expr {$x_mid - $reach}] [expr {$y1 - $reach}] [expr {$x_mid + $reach}] [expr {$y2 + $reach}]]
+    }
+    if {[near_eco_pin {*}$band]} {
+        incr skipped
+        continue
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer {*}$band]
+}
+puts "clock neighbour obstructions: [llength $obstructions], left out beside ECO pins: $skipped"
 
-# clock routing back
-foreach {net wire} $clock_wires {
+# spots of the earlier rounds' markers
+# The router keeps no corner spacing to special wiring, so a spot marked against a net that
+# stays held is closed to the new wires of this round. A spot between nets that are routed now
+# is left open, because the router sees that rule between them, and so is a spot on a pin of
+# such a net, which an obstruction would cut off.
+if {$round > 1} {
+    set pins {}
+    foreach net $eco_nets {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set open 0
+    foreach marker $markers {
+        lassign $marker layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set against_held 0
+        foreach name [lrange $marker 6 end] {
+            if {![dict exists $routed $name]} {
+                set against_held 1
+            }
+        }
+        set reach [$layer getPitch]
+        set band [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+        set on_pin 0
+        foreach pin $pins {
+            lassign $pin p1 q1 p2 q2
+            if {$p1 < [lindex $band 2] && $p2 > [lindex $band 0] && $q1 < [lindex $band 3] && $q2 > [lindex $band 1]} {
+                set on_pin 1
+            }
+        }
+        if {!$against_held || $on_pin} {
+            incr open
+            continue
+        }
+        lappend obstructions [odb::dbObstruction_create $block $layer {*}$band]
+    }
+    puts "marked spots closed: [expr {[llength $markers] - $open}], left open: $open"
+}
+
+# detailed route of the ECO nets
+detailed_route -output_drc $eco_dir/reports/eco_drc_$round.rpt -verbose 1
+
+# held routing back, obstructions off
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+foreach {net wire} $held {
     foreach special [$net getSWires] {
         odb::dbSWire_destroy $special
     }
     $net clearSpecial
     $wire attach $net
 }
-check_antennas -report_file $eco_dir/reports/eco_antennas.rpt
 
-# The clock routing is back, and a last route in flow/eco_clean.tcl mends what the router
-# could not see against the held shapes.
-write_db $eco_dir/5_eco_route.odb
+set unrouted 0
+foreach net $eco_nets {
+    if {[$net getWire] eq "NULL"} {
+        puts "ECO net [$net getName] has no routing"
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "$unrouted ECO nets unrouted"
+}
+write_def $eco_dir/5_eco_route_$round.def
+write_db $eco_dir/5_eco_route_$round.odb
