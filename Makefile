@@ -104,12 +104,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The base is signed off first, and the ECO revision is built on its database afterwards.
+# The view checks come after .WAIT, so that make -j starts them only once the views are written.
 signoff: signoff-base signoff-eco
 
-signoff-base: final views check-floorplan check-clock check-vt check-scan check-x
+signoff-base: final check-floorplan check-clock check-vt check-scan check-x views .WAIT check-views
 	$(SIGNOFF)
 
-signoff-eco: signoff-base eco eco-views check-eco
+signoff-eco: signoff-base eco check-eco eco-views .WAIT check-eco-views
 	signoff run signoff/dgu_eco.toml -j $(SIGNOFF_JOBS)
 
 # models

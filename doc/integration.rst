@@ -1,82 +1,439 @@
-=====================
+====================
 Biak-DGU integration
-=====================
+====================
 
-Biak-DGU is delivered as one hardened block, ``dgu``, with ten ``fakeram_256x64`` SRAMs
-inside it. The accelerator places 16 copies. This note covers what the chip level must
-provide and what it receives. The ports, registers and outcomes are specified in
-*Biak-DGU interface*, and the design behind them in *Biak-DGU specification*.
+Biak-DGU is delivered as the hardened block ``dgu``, flat in ASAP7 with ten ``fakeram_256x64``
+SRAMs inside it, and the accelerator places 16 copies. The block comes in two revisions with
+the same logic, clock tree, macro placement and outline. The base revision has the dictionary
+load port on the north edge and is signed off (run signoff-4). The ECO revision moves that
+port to the south edge and tightens the bitmap and value budgets. It is built by a script on
+the routed base and is not signed off yet, and ``signoff/pending`` lists what is still open.
+Its pin map and budgets are fixed by design and are stated here for both revisions.
+
+The ports, registers and outcomes are specified in *Biak-DGU interface*, and the design
+behind them in *Biak-DGU specification*.
 
 Views
 =====
 
-``make views`` builds the hand-off views of a revision from its routed database.
+``make views`` writes the hand-off views of the base revision from its routed database to
+``build/views``, and ``make eco-views`` writes those of the ECO revision to ``build/views-eco``.
+The ECO folder also holds ``ECO_README.txt`` and the ECO scripts.
 
-============== ==================================== ===========================================
-View           File                                 Note
-============== ==================================== ===========================================
-layout         ``build/views/dgu.gds``              cells kept as instances, ASAP7 layer map
-abstract       ``build/views/dgu.lef``              pins on M4 to M7, supply pins on M9
-netlist        ``build/views/dgu.v``                after scan stitching and repair
-timing         ``build/views/dgu_ss.lib``, ``_ff``  one OpenROAD session for each corner
-parasitics     ``build/views/dgu.spef``             extracted from the final layout
-constraints    ``build/views/dgu_func.sdc``,        functional and scan shift modes
-               ``build/views/dgu_shift.sdc``
-============== ==================================== ===========================================
+=========== ============================================ =====================================================
+View        File                                         Note
+=========== ============================================ =====================================================
+layout      ``dgu.gds``                                  streamed from the final DEF with the kit cell layouts
+abstract    ``dgu.lef``                                  signal pins on M4 to M7, supply pins on M9
+netlist     ``dgu.v``                                    after scan stitching and repair
+parasitics  ``dgu.spef``                                 extracted from the final layout
+timing      ``dgu_ss.lib``, ``dgu_ff.lib``               functional mode
+timing      ``dgu_shift_ss.lib``, ``dgu_shift_ff.lib``   scan shift mode
+constraints ``dgu_func_ss.sdc``, ``dgu_func_ff.sdc``     functional mode
+constraints ``dgu_shift_ss.sdc``, ``dgu_shift_ff.sdc``   scan shift mode
+=========== ============================================ =====================================================
 
-``make eco-views`` writes the same set for the ECO revision in ``build/views-eco``, with the
-ECO's functional SDC and the ECO scripts (``eco.tcl``, ``eco_route.tcl``, ``eco_clean.tcl``,
-``eco_final.tcl``) beside them.
+The kit has no layout for ``fakeram_256x64``, so the GDS holds it as an empty cell. DRC and LVS
+at chip level must either merge an SRAM layout or treat the cell as a black box.
 
-The timing views are written from an SDC without ``set_driving_cell``, because the block's
-own driver would otherwise be counted into every arc. Each corner is written in a session
-of its own, because a session with both corners loaded gives the fast view the slow
-clock-to-output delays.
+Constraints
+-----------
 
-Clocks and resets
-=================
+Each SDC is written by ``write_sdc`` for one mode and corner and can be read without the
+sign-off command. It keeps the clocks, exceptions, drivers, loads and derates of the block's
+constraints. Where those give a port delay against the clock pin of a register
+(``at_mean_arrival``), the hand-off SDC holds a number instead: the budget plus the early or
+late clock arrival at that pin for an input, and the budget minus it for an output. The
+arrivals are taken at the corner of the file on the final clock tree of its revision, so the
+budgets still count from the mean clock arrival at the registers, and each SDC applies only to
+its own revision and corner.
 
-``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, and the two are asynchronous. Both
-must run for at least four cycles of their own while their reset is asserted, because
-each reset is taken through a two-flop synchronizer that times both its assertion and its
-release. ``rst_n`` and ``reg_rst_n`` can be asserted and released at any time and
-independently. The chip-level tree must deliver ``clk`` to the block's clock pin with the
-insertion delay that the timing view states, since the port budgets count from the mean
-clock arrival at the block's registers.
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its own mode and
+corner, because a session with both corners loaded gives the fast model the slow
+clock-to-output delays. The model carries no OCV, and the chip must apply its own derates to
+it. Drivers and loads are left out while it is written, because the tool would count them into
+its arcs. The clock-tree, setup and hold arcs are scalars, so each input is characterized at the
+transition that the SDC's ``BUFx4_ASAP7_75t_L`` driver produces at that port:
+
+=========== =================== ===================
+Clock pin   SS, rise and fall   FF, rise and fall
+=========== =================== ===================
+``clk``     58.4 and 48.4 ps    27.0 and 24.3 ps
+``reg_clk`` 27.3 and 24.9 ps    14.3 and 13.8 ps
+=========== =================== ===================
+
+A chip clock with another transition at these pins moves the clock-tree arcs, by 11 to 15 ps
+at SS between an ideal edge and the values above. A cell that drives a clock pin sees the port
+wire of the model as one lumped load (15.5 fF at ``clk``), although the clock-tree arcs already
+contain that wire. With the SDC's driver, the clock of the model therefore arrives later than
+on the netlist with its SPEF, by about 8 ps at SS and 6 ps at FF at ``clk``, and by about 3 ps
+and 2 ps at ``reg_clk``.
+
+The clock-to-output arcs come from the late analysis only. The early analysis of the netlist
+is faster, because the ASAP7 libraries give smaller minimum pin capacitances, so a hold check
+at an output is optimistic on the model. When the chip times output hold with the model, it
+must add a hold margin of 22 ps at SS and 14 ps at FF at every output of the block. Output hold
+can instead be timed on the netlist with its SPEF, which needs no margin.
+
+View check
+----------
+
+``make check-views`` and ``make check-eco-views`` time each model as the one instance of a
+top with the same ports, and the netlist with its SPEF, under the same hand-off SDC. Both
+sessions remove the derates, and the data ports keep their drivers. The clock ports are
+timed without their drivers, at the transitions of the table above (``set_input_transition``),
+to avoid the lumped load described above. The driver lines are deleted from the copy of the
+SDC that both sessions read, because in OpenSTA a driver takes precedence over an input
+transition. The netlist session writes that copy and runs first.
+
+The netlist slack minus the model slack is compared at every port for setup and hold. It must
+stay within the tolerance of its class:
+
+============ ======================== =======================================================================
+Class        Tolerance                Reason
+============ ======================== =======================================================================
+input setup  3 ps                     at most 1.2 ps measured, from lumped port loads and table interpolation
+input hold   3 ps                     as input setup
+output setup 3 ps                     as input setup
+output hold  22 ps at SS, 14 ps at FF optimism of the model, worst measured on either revision plus 2 ps
+============ ======================== =======================================================================
+
+The check prints how far the model is optimistic for output hold, next to the hold margin
+above. Every port must have a setup slack in both sessions and every output a hold slack, and
+a missing or unreadable figure fails the check. An input can lack hold in both sessions where
+an exception removes it. The resets, and ``scan_en`` in shift mode, are listed but not
+compared, because their ``set_max_delay -ignore_clock_latency`` can't remove the clock latency
+that the model folds into its check arcs. ``make check-views-bad`` deletes the input delay of
+``sel_valid`` from ``dgu_func_ss.sdc`` and must see the check fail on that port.
+
+The last check gave the following ranges of the difference, in ps. The base was checked on the
+database of signoff-4. The ECO revision was checked on an earlier ECO database (eco-3), not on
+the one that is released. Both modes gave the same ranges.
+
+======== ====== ============= ============== ============== ===============
+Revision Corner Input setup   Input hold     Output setup   Output hold
+======== ====== ============= ============== ============== ===============
+base     SS     0.00 to 0.50  −0.85 to −0.27 −1.12 to −0.16 −19.87 to −8.21
+base     FF     −0.04 to 0.41 −0.57 to −0.05 −0.98 to −0.15 −11.88 to −3.76
+ECO      SS     0.01 to 0.50  −0.82 to −0.27 −1.12 to −0.17 −19.25 to −8.21
+ECO      FF     0.01 to 0.38  −0.55 to −0.11 −0.98 to −0.15 −10.96 to −3.76
+======== ====== ============= ============== ============== ===============
+
+The largest output hold difference is at ``dict_ready`` in every case. With the drivers kept on the clock
+ports, the base at SS gave differences of up to 8.6 ps for setup and input hold, and down to
+−28.5 ps for output hold.
+
+Outline and layers
+==================
+
+The die is 133.164 µm wide and 199.800 µm tall, and the core is inset by 1.08 µm at the west
+and east edges and by 2.16 µm at the north and south edges (signoff-4). Positions in this note
+are in µm from the lower-left corner of the die, as in the final DEF.
+
+===== ======================================= ===============================
+Layer Use in the block                        Pins
+===== ======================================= ===============================
+M1    cell pins and rails                     none
+M2    signal wires, cell rails                none
+M3    signal wires                            none
+M4    signal wires, SRAM supply pins          west and east signal pins
+M5    signal wires, supply straps             north and south signal pins
+M6    signal wires, supply straps             west and east signal pins
+M7    signal wires, supply straps             north and south signal pins
+M8    supply mesh                             none
+M9    supply mesh                             ``VDD``, ``VSS``
+===== ======================================= ===============================
+
+Signal wires are routed on M2 to M7 only (signoff-4). The abstract covers each of M1 to M9
+with one obstruction over the whole block (``write_abstract_lef -bloat_occupied_layers``), and
+no layer is left for chip routing across the block. Signals reach the block at its edge pins,
+and the supply reaches the M9 straps from above.
+
+Pin map
+=======
+
+Pins are placed by ``flow/pins.tcl`` in bit order, bit 0 first. The positions below are read
+from the final DEF of the base (``build/dgu/6_final.def``). Each pin is a rectangle 0.4 µm deep
+from the die edge and as wide as the default wire width of its layer (0.024 µm on M4 and M5, 0.032 µm
+on M6 and M7). A position is that of the pin centre along its edge.
+
+The pins of one stretch are spread evenly over it, alternate between the two layers of the
+edge, and are snapped to tracks of their layer. Neighbouring pins are one step apart and pins
+on the same layer two steps apart. The snapping moves the step around its mean, as listed.
+
+======================= ===== ======== ================= =========== =============== ===============
+Stretch                 Pins  Layers   Span              Mean step   Step range      Closest, same
+                                                                                     layer
+======================= ===== ======== ================= =========== =============== ===============
+west                    280   M4, M6   46.16 to 153.64   0.384       0.340 to 0.428  0.704
+east                    519   M4, M6   46.16 to 153.64   0.207       0.156 to 0.260  0.384
+north, west half (base) 77    M5, M7   3.08 to 64.58     0.799       0.756 to 0.844  1.536
+north, east half        75    M5, M7   68.58 to 130.08   0.820       0.772 to 0.868  1.600
+south, east half        36    M5, M7   68.58 to 130.08   1.708       1.660 to 1.756  3.392
+south, west half (ECO)  77    M5, M7   3.08 to 64.58     0.799       0.756 to 0.844  1.536
+======================= ===== ======== ================= =========== =============== ===============
+
+West and east pins lie in the band between the two macro rows. The west half of the south edge
+is kept free in the base and takes the ``dict_`` pins in the ECO revision.
+
+Base revision
+-------------
+
+West edge, pin centres at x = 0.2, from south to north:
+
+============================== ===== ========================= ===================
+Ports                          Pins  Layer                     y
+============================== ===== ========================= ===================
+``sel_valid``                  1     M4                        46.332
+``sel_bits[0]`` to ``[15]``    16    M6 even bits, M4 odd      46.736 to 52.476
+``sel_ready``                  1     M6                        52.880
+``col_valid``                  1     M4                        53.244
+``col_width[0]`` to ``[3]``    4     M6 even bits, M4 odd      53.648 to 54.780
+``col_data[0]`` to ``[255]``   256   M6 even bits, M4 odd      55.184 to 153.084
+``col_ready``                  1     M6                        153.424
+============================== ===== ========================= ===================
+
+East edge, pin centres at x = 132.964, from south to north:
+
+============================== ===== ========================= ===================
+Ports                          Pins  Layer                     y
+============================== ===== ========================= ===================
+``val_valid``                  1     M4                        46.284
+``val_count[0]`` to ``[3]``    4     M6 even bits, M4 odd      46.480 to 47.100
+``val_last``                   1     M6                        47.312
+``val_data[0]`` to ``[511]``   512   M4 even bits, M6 odd      47.484 to 153.360
+``val_ready``                  1     M4                        153.516
+============================== ===== ========================= ===================
+
+North edge, pin centres at y = 199.6, from west to east:
+
+============================== ===== ========================= ===================
+Ports                          Pins  Layer                     x
+============================== ===== ========================= ===================
+``dict_valid``                 1     M5                        3.468
+``dict_code[0]`` to ``[10]``   11    M7 even bits, M5 odd      4.304 to 12.240
+``dict_value[0]`` to ``[63]``  64    M5 even bits, M7 odd      13.068 to 63.376
+``dict_ready``                 1     M5                        64.188
+``reg_clk``                    1     M5                        68.988
+``reg_rst_n``                  1     M7                        69.840
+``reg_req``                    1     M5                        70.620
+``reg_write``                  1     M7                        71.440
+``reg_addr[0]`` to ``[5]``     6     M5 even bits, M7 odd      72.252 to 76.368
+``reg_wdata[0]`` to ``[31]``   32    M5 even bits, M7 odd      77.196 to 102.608
+``reg_ack``                    1     M5                        103.452
+``reg_rdata[0]`` to ``[31]``   32    M7 even bits, M5 odd      104.272 to 129.660
+============================== ===== ========================= ===================
+
+South edge, pin centres at y = 0.2, from west to east:
+
+============================== ===== ========================= ===================
+Ports                          Pins  Layer                     x
+============================== ===== ========================= ===================
+``clk``                        1     M5                        69.420
+``rst_n``                      1     M7                        71.120
+``scan_en``                    1     M5                        72.876
+``scan_mode``                  1     M7                        74.576
+``scan_in[0]`` to ``[15]``     16    M5 even bits, M7 odd      76.284 to 101.904
+``scan_out[0]`` to ``[15]``    16    M5 even bits, M7 odd      103.596 to 129.232
+============================== ===== ========================= ===================
+
+ECO revision
+------------
+
+``flow/eco.tcl`` moves each ``dict_`` pin to the south edge with the x position, layer and size
+that it had on the north edge. The bit order, layers and step are therefore those of the base,
+and only the pin centre moves from y = 199.6 to y = 0.2. No other pin moves. The ECO database of
+run eco-3 (``build/dgu-eco/6_final.def``) has these positions, and its other pins match the base.
+
+South edge of the ECO revision, pin centres at y = 0.2, from west to east:
+
+============================== ===== ========================= ===================
+Ports                          Pins  Layer                     x
+============================== ===== ========================= ===================
+``dict_valid``                 1     M5                        3.468
+``dict_code[0]`` to ``[10]``   11    M7 even bits, M5 odd      4.304 to 12.240
+``dict_value[0]`` to ``[63]``  64    M5 even bits, M7 odd      13.068 to 63.376
+``dict_ready``                 1     M5                        64.188
+``clk`` to ``scan_out[15]``    36    as in the base            69.420 to 129.232
+============================== ===== ========================= ===================
+
+The west half of the north edge is empty in the ECO revision, and the register port keeps its
+place in the east half.
 
 Port budgets
 ============
 
-The block meets the budgets below with the external delay counted from its mean register
-clock arrival. The ECO revision moves the dictionary pins and tightens two budgets.
+A budget is the external input or output delay of a port at the SS corner, in ps. Hold is
+checked with an external delay of 0 on each port. Inputs are timed as driven by a
+``BUFx4_ASAP7_75t_L`` and outputs as loading 5 fF. The budgets are set in
+``constraints/dgu_func.sdc``, ``constraints/dgu_eco_func.sdc`` and ``constraints/dgu_shift.sdc``,
+and held by ``signoff/dgu.limits.toml`` and, for the ECO, ``signoff/dgu_eco.limits.toml``.
 
-=============== ================= ======== ============ ==================
-Interface       Ports             Edge     Base budget  ECO budget
-=============== ================= ======== ============ ==================
-bitmap          ``sel_*``         west     550 ps       650 ps
-column stream   ``col_*``         west     450 ps       450 ps
-values          ``val_*``         east     400 ps       500 ps
-dictionary load ``dict_*``        north    450 ps       450 ps (south)
-register port   ``reg_*``         north    4 ns         4 ns
-scan            ``scan_*``        south    400 ps       400 ps
-=============== ================= ======== ============ ==================
+================ ========================================================= =========== ====== ====== =====
+Interface        Ports                                                     Clock       Base   ECO    Shift
+================ ========================================================= =========== ====== ====== =====
+bitmap           ``sel_valid``, ``sel_bits``, ``sel_ready``                ``clk``     550    650    4000
+column stream    ``col_valid``, ``col_data``, ``col_width``, ``col_ready`` ``clk``     450    450    4000
+values           ``val_valid``, ``val_data``, ``val_count``, ``val_last``, ``clk``     400    500    4000
+                 ``val_ready``
+dictionary load  ``dict_valid``, ``dict_code``, ``dict_value``,            ``clk``     450    450    4000
+                 ``dict_ready``
+register port    ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,  ``reg_clk`` 4000   4000   4000
+                 ``reg_ack``, ``reg_rdata``
+scan             ``scan_en``, ``scan_mode``, ``scan_in[14:0]``,            ``clk``     400    400    4000
+                 ``scan_out[14:0]``
+scan chain 15    ``scan_in[15]``, ``scan_out[15]``                         ``reg_clk`` 400    400    4000
+================ ========================================================= =========== ====== ====== =====
 
-Every input is registered at the block's edge and every output comes from a flop, so a
-port path inside the block is one register and its wire.
+The base and ECO columns apply in the functional mode. In shift mode ``scan_en`` is timed
+against both clocks, because it reaches the flops of both domains. ``rst_n`` and ``reg_rst_n``
+are asynchronous. The path from each reset pin to its synchronizer is bounded at 1 ns inside
+the block and has no hold check.
 
-Power
-=====
+Budgets count from the mean clock arrival at the block's registers, not from the clock pin.
+The SDC gives each port delay against the clock pin of the register whose arrival is nearest
+that mean at every corner (``at_mean_arrival``, from ``/opt/signoff/sdc.tcl`` of the sign-off
+command). The registers on port paths arrive within 30.8 ps of the mean in signoff-4, against a
+limit of 50 ps. The hand-off SDCs hold this reference as numbers, as described under Views.
 
-The block's supply pins ``VDD`` and ``VSS`` are on M9 straps. Its static drop is judged
-from bump sites on those straps, 16 µm bumps on a 50 µm grid for each rail, and is held
-to 2% per rail from there. The drop above the bumps belongs to the package and the chip.
-A chip whose bumps sit elsewhere over the block must feed each rail's straps at least as
-densely. The sites and the figure are stated in *Biak-DGU specification*.
+Each input of the bitmap, column, value and register ports has a register next to its pin,
+and each output comes from a flop. The ``dict_`` registers sit in the west third of the core,
+about 100 µm from the pins in either revision, and ``val_ready`` drives the load enables of the
+output registers through a buffer tree.
+
+The base keeps setup reserve on the ports whose budgets the ECO tightens by 100 ps. On the
+signoff-4 database ``flow/report_paths.tcl`` reports +140.2 ps on the ``sel_`` inputs,
++216.4 ps on ``sel_ready``, +158.5 ps on ``val_ready`` and +328.5 ps on the ``val_`` outputs.
+
+Clocks and resets
+=================
+
+=========== ======================== ========== ==========
+Clock       Pin                      ``func``   ``shift``
+=========== ======================== ========== ==========
+``clk``     south, M5, x = 69.420    1.000 ns   10 ns
+``reg_clk`` north, M5, x = 68.988    10 ns      10 ns
+=========== ======================== ========== ==========
+
+The two clocks are asynchronous in both modes, and the chip need not relate their phases. Each
+crossing inside the block passes a synchronizer or is qualified by one. Both clocks are timed
+with 30 ps of setup and 8 ps of hold uncertainty, and with the same BUFx4 driver as the other
+inputs.
+
+Each reset is active low and passes a two-flop synchronizer on its own clock. The synchronizer
+has no asynchronous clear, so assertion and release both take effect at clock edges. A reset
+must stay asserted for at least four cycles of its domain's clock, with that clock running.
+Until the reset has reached them, the flops of a domain keep whatever state they had. At
+power-on the chip must therefore assert both resets with both clocks running, and take no
+transfer from the block before the resets have taken effect. In run signoff-3 the gate-level
+bench saw ``reg_ack`` raised without a request from a random start state while it held
+``reg_rst_n`` for only about one and a half ``reg_clk`` cycles.
+
+Either reset can be asserted and released at any time, alone or together with the other. The
+SRAMs are not reset, so the dictionary survives both resets and holds no defined content after
+power-on until the host loads it. The table gives what the chip sees when one domain is reset
+alone. The complete rules, and the first access after each reset, are in *Biak-DGU interface*,
+section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - During the reset
+     - After release
+   * - ``rst_n``
+     - ``sel_ready``, ``col_ready``, ``dict_ready`` and ``val_valid`` are low. Beats and words
+       already taken, a beat not yet taken at the east port and the running chunk are lost. The
+       register port keeps working and answers accesses that need the core with CORE_RESET.
+     - The core takes no descriptor and holds ``dict_ready`` low until the register side has
+       re-sent its mirror map and MAP_LOST has fallen. The counters restart from 0. The host
+       restarts the lost chunk, and the sources restart on a chunk boundary.
+   * - ``reg_rst_n``
+     - ``reg_ack`` is low and no request is taken. The core finishes its current chunk and
+       dictionary loads continue. A pending start that the core has not yet seen is lost.
+     - The registers hold their reset values, and a request still high from before the reset is
+       ignored until ``reg_req`` has been low. The mirror map returns to both entries disabled.
 
 Scan
 ====
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by
-``clk`` and chain 15 by ``reg_clk``. ASAP7 scan flops have an inverting output, so a chain
-may invert the shifted data, and the chain lengths and inversions are listed in the
-scan report of each build. SRAM enables are held off while ``scan_en`` is high.
+The block has full scan on 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, which shift while
+``scan_en`` is high. Each flop except the four of the reset synchronizers is on a chain, and no
+chain crosses between the clock domains. The lengths are those of the chain report
+(``build/dgu/4_cts_scan_chains.txt``). ``make check-scan`` shifted all 16 chains through the
+netlist of the signoff-4 database and found the inversions listed.
+
+============ =========== ============================================ ====================
+Chains       Clock       Flops                                        Inverting
+============ =========== ============================================ ====================
+0 to 14      ``clk``     416, or 417 on chains 2, 7 and 12            chains 2, 7 and 12
+15           ``reg_clk`` 194                                          no
+============ =========== ============================================ ====================
+
+Shift uses the ``shift`` mode, with ``scan_mode`` at 1 and both clocks at 100 MHz. Capture is
+timed only at that period, because ``shift`` leaves ``scan_en`` free and ``func`` holds it at
+0, and no at-speed capture mode is constrained. The crossings between the domains keep their
+asynchronous bound in ``shift`` as well, so a pattern must not depend on a capture that is
+launched in one domain and taken in the other.
+
+In operation the chip holds ``scan_en`` and ``scan_mode`` at 0, as the functional constraints
+assume. No logic in the block reads ``scan_mode``, which only selects the timing mode at chip
+level. The SRAM chip enables are held off while ``scan_en`` is high, and shifting leaves the
+dictionary unchanged. The ECO revision changes no flop and no chain.
+
+Power
+=====
+
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.70 V nominal. Its supply pins are the
+M9 straps of the mesh, 1.8 µm wide, which run the height of the core from y = 2.151 to
+y = 197.649 (``build/dgu/6_final.def``).
+
+======= ====== ===================================
+Net     Straps x of strap centres
+======= ====== ===================================
+``VDD`` 22     5.88 to 131.88, 6.0 µm pitch
+``VSS`` 22     3.08 to 129.08, 6.0 µm pitch
+======= ====== ===================================
+
+The static drop is judged from assumed bump sites, which stand for the chip-level connection.
+Each rail has 16 µm bumps on a square grid of 50 µm pitch. The VSS grid is offset by half a
+pitch in both directions, and the two grids together are centred on the die
+(``flow/feed_points.tcl``). A bump feeds each strap of its rail that runs under its pad, which
+gives 28 feed points for each rail, listed under ``[power]`` in ``signoff/dgu.toml``.
+
+======= ============================= ==============================
+Net     Bump centres, x               Bump centres, y
+======= ============================= ==============================
+``VDD`` 4.082, 54.082, 104.082        12.4, 62.4, 112.4, 162.4
+``VSS`` 29.082, 79.082, 129.082       37.4, 87.4, 137.4, 187.4
+======= ============================= ==============================
+
+From these sites the static drop in run signoff-4 is 1.11% on VDD (7.8 mV) and 1.01% on VSS,
+against a limit of 2% per rail. The analysis gives each SRAM 4.88 mW, because the locked limits
+add 2 mW to the 2.88 mW that its Liberty view states. The result therefore bounds the
+requirement of 2 mW for each SRAM from above. The drop from the chip supply down to the bump
+sites adds to these figures, as does any chip grid between a bump and the block's straps. A
+chip whose bumps sit elsewhere over the block must feed the straps of each rail at least as
+densely.
+
+The power on the bench workload (7,276 cycles at 1.0 GHz) is 62.3 mW at the typical corner in
+run signoff-4. The ten SRAMs account for 48.8 mW of it at 4.88 mW each (sign-off report of
+signoff-4).
+
+Figures on the typical SRAM view
+================================
+
+``fakeram_256x64`` has only a typical Liberty view. The constraints use it at the SS and FF
+corners with a derate of 10% early and late, twice that of the cells. The following figures
+rest on that view and are estimates:
+
+* setup and hold slack of paths that start or end at an SRAM, in signoff-4 and in the timing
+  models of either revision
+* the SRAM power, and with it the power of the block and the IR drop figures above
+
+No port path passes through an SRAM, so the port timing of the models does not rest on that
+view.

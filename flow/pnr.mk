@@ -11,7 +11,7 @@ PNR_FLOW := flow
 
 export NUM_THREADS PLATFORM_DIR BUILD_DIR NETLIST SDC_FILE PNR_VTS
 
-.PHONY: floorplan place gds views check-floorplan check-floorplan-bad check-clock check-clock-bad check-vt check-vt-bad clean-pnr FORCE
+.PHONY: floorplan place gds views check-views check-views-bad check-floorplan check-floorplan-bad check-clock check-clock-bad check-vt check-vt-bad clean-pnr FORCE
 FORCE:
 
 # A stage runs again only when the digest of its inputs changes, not when a file is merely touched.
@@ -103,13 +103,64 @@ check-vt-bad: $(BUILD_DIR)/6_final.odb
 clean-pnr:
 	rm -f $(BUILD_DIR)/[2-6]_*.odb $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/6_final.* $(BUILD_DIR)/*.digest $(BUILD_DIR)/place.png
 
-# hand-off views of the routed block
+# hand-off views of the routed block, a mode and corner a session
 VIEW_DIR ?= build/views
+VIEW_CHECK_DIR ?= build/checks/views
 views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(PNR_FLOW)/views.tcl
 	@mkdir -p $(VIEW_DIR)
-	VIEW_CHECKPOINT=6_final VIEW_CORNER=SS VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -no_init -exit $(PNR_FLOW)/views.tcl > $(BUILD_DIR)/logs/views_ss.log 2>&1
-	VIEW_CHECKPOINT=6_final VIEW_CORNER=FF VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -no_init -exit $(PNR_FLOW)/views.tcl > $(BUILD_DIR)/logs/views_ff.log 2>&1
+	@for mode in func shift; do \
+	    for corner in SS FF; do \
+	        echo "views: $$mode $$corner"; \
+	        VIEW_CHECKPOINT=6_final VIEW_CORNER=$$corner VIEW_MODE=$$mode SDC_FILE=constraints/dgu_$$mode.sdc \
+	            VIEW_DIR=$(VIEW_DIR) VIEW_WORK_DIR=$(BUILD_DIR)/logs \
+	            $(OPENROAD) -no_init -exit $(PNR_FLOW)/views.tcl > $(BUILD_DIR)/logs/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(BUILD_DIR)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/dgu.gds
 	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/dgu.v
 	cp $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/dgu.spef
-	cp constraints/dgu_func.sdc constraints/dgu_shift.sdc $(VIEW_DIR)/
+
+# Port timing of the Liberty model in a one-instance top against the netlist with its SPEF,
+# under the same hand-off SDC. The netlist session runs first, because it writes the copy of
+# the SDC that both sessions read. The views are prerequisites but are not rebuilt here.
+VIEW_FILES := $(addprefix $(VIEW_DIR)/,dgu.lef dgu.v dgu.spef dgu_ss.lib dgu_ff.lib dgu_shift_ss.lib dgu_shift_ff.lib \
+    dgu_func_ss.sdc dgu_func_ff.sdc dgu_shift_ss.sdc dgu_shift_ff.sdc)
+check-views: $(VIEW_FILES)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        table=$(VIEW_CHECK_DIR)/netlist_$${mode}_$$(echo $$corner | tr A-Z a-z).txt; \
+	        VIEW_DIR=$(VIEW_DIR) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SESSION=netlist \
+	            $(OPENROAD) -no_init -exit $(PNR_FLOW)/check_views.tcl > $(VIEW_CHECK_DIR)/netlist_$${mode}_$$corner.log 2>&1 \
+	            || { tail -5 $(VIEW_CHECK_DIR)/netlist_$${mode}_$$corner.log; failed=1; continue; }; \
+	        VIEW_DIR=$(VIEW_DIR) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SESSION=model \
+	            CHECK_REFERENCE=$$table \
+	            $(OPENROAD) -no_init -exit $(PNR_FLOW)/check_views.tcl > $(VIEW_CHECK_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	            || failed=1; \
+	        sed -n '/ports written/,$$p' $(VIEW_CHECK_DIR)/model_$${mode}_$$corner.log | grep . \
+	            || tail -5 $(VIEW_CHECK_DIR)/model_$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The check must reject a functional SDC in which sel_valid has lost its input delay.
+BAD_VIEW_DIR := $(VIEW_CHECK_DIR)/bad
+check-views-bad: $(VIEW_FILES)
+	@mkdir -p $(BAD_VIEW_DIR)
+	grep -v 'set_input_delay .*get_ports {sel_valid}' $(VIEW_DIR)/dgu_func_ss.sdc > $(BAD_VIEW_DIR)/dgu_func_ss.sdc
+	VIEW_DIR=$(VIEW_DIR) VIEW_CHECK_DIR=$(BAD_VIEW_DIR) CHECK_CORNER=SS CHECK_MODE=func CHECK_SESSION=netlist \
+	    CHECK_SDC=$(BAD_VIEW_DIR)/dgu_func_ss.sdc \
+	    $(OPENROAD) -no_init -exit $(PNR_FLOW)/check_views.tcl > $(BAD_VIEW_DIR)/netlist.log 2>&1
+	@if VIEW_DIR=$(VIEW_DIR) VIEW_CHECK_DIR=$(BAD_VIEW_DIR) CHECK_CORNER=SS CHECK_MODE=func CHECK_SESSION=model \
+	        CHECK_REFERENCE=$(BAD_VIEW_DIR)/netlist_func_ss.txt \
+	        $(OPENROAD) -no_init -exit $(PNR_FLOW)/check_views.tcl > $(BAD_VIEW_DIR)/model.log 2>&1; then \
+	    echo "the view check passed an SDC without the input delay of sel_valid"; exit 1; \
+	elif grep -q '^sel_valid: no setup slack' $(BAD_VIEW_DIR)/model.log \
+	        && grep -q '^FAIL: func SS, failures 1$$' $(BAD_VIEW_DIR)/model.log; then \
+	    grep -E '^(sel_valid|FAIL)' $(BAD_VIEW_DIR)/model.log; \
+	    echo "the view check rejected the missing input delay, as it must"; \
+	else \
+	    tail -5 $(BAD_VIEW_DIR)/model.log; echo "the view check failed for another reason"; exit 1; \
+	fi

@@ -1,10 +1,12 @@
 set checkpoint $::env(VIEW_CHECKPOINT)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 set view_dir $::env(VIEW_DIR)
+set work_dir $::env(VIEW_WORK_DIR)
 source $platform_dir/liberty_suppressions.tcl
-file mkdir $view_dir
+file mkdir $view_dir $work_dir
 
 # one corner a session
 # With both corners loaded the fast view would take the slow clock-to-output delays.
@@ -21,16 +23,18 @@ foreach vt $::env(PNR_VTS) {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_db $build_dir/$checkpoint.odb
 
-# parasitics
-if {[file exists $build_dir/$checkpoint.spef]} {
-    read_spef $build_dir/$checkpoint.spef
-} else {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
+# parasitics, read again after the constraints are cleared
+proc read_parasitics {} {
+    global build_dir checkpoint platform_dir
+    if {[file exists $build_dir/$checkpoint.spef]} {
+        read_spef $build_dir/$checkpoint.spef
+    } else {
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+    }
 }
+read_parasitics
 
-# The timing view is written from a copy of the SDC without set_driving_cell, because
-# write_timing_model would count the driving cell into every arc.
 # A constraint file that sources another one from its own folder is expanded in place.
 proc sdc_text {path} {
     set file [open $path]
@@ -44,16 +48,139 @@ proc sdc_text {path} {
     return $text
 }
 
-set ::clock_tree_built 1
-set constraints [regsub -all -line {^set_driving_cell .*$} [sdc_text $::env(SDC_FILE)] ""]
-set copy [open $view_dir/dgu_view.sdc w]
-puts $copy $constraints
-close $copy
-read_sdc $view_dir/dgu_view.sdc
-set name [string tolower $corner]
-write_timing_model -library_name dgu_$name $view_dir/dgu_$name.lib
+# input transitions of the hand-off drivers
+set constraints [sdc_text $::env(SDC_FILE)]
+set drivers [regexp -all -inline -line {^set_driving_cell .*$} $constraints]
+set loads [regexp -all -inline -line {^set_load .*$} $constraints]
+set derates [regexp -all -inline -line {^set_timing_derate .*$} $constraints]
+foreach line $drivers {
+    eval $line
+}
+set transitions [dict create]
+foreach port [all_inputs] {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    set slews {}
+    foreach edge {rise fall} {
+        lappend slews [sta::time_sta_ui [$vertex slew $edge max]]
+    }
+    dict set transitions [get_full_name $port] $slews
+}
+foreach clock {clk reg_clk} {
+    puts [format {%s: model characterized at %.1f ps rise, %.1f ps fall} $clock {*}[dict get $transitions $clock]]
+}
 
-# abstract, from the slow session
-if {$corner eq "SS"} {
+# The model is written from a copy without drivers, loads and derates, so that it carries no
+# OCV. write_timing_model would count a driver into every arc, and it adds the load again
+# through its output tables.
+# Its clock tree and check arcs are scalars, so every input is given the transition of its
+# driver instead. OpenSTA can't remove a driver, so the session is cleared first.
+sta::clear_sta
+read_parasitics
+dict for {port_name slews} $transitions {
+    lassign $slews rise fall
+    set_input_transition -rise $rise [get_ports $port_name]
+    set_input_transition -fall $fall [get_ports $port_name]
+}
+set ::clock_tree_built 1
+set name [string tolower $corner]
+set copy_path $work_dir/view_${mode}_$name.sdc
+set copy [open $copy_path w]
+puts $copy [regsub -all -line {^(set_driving_cell|set_load|set_timing_derate) .*$} $constraints ""]
+close $copy
+read_sdc $copy_path
+
+# timing model, and the abstract from the functional session at SS
+if {$mode eq "func"} {
+    write_timing_model -library_name dgu_$name $view_dir/dgu_$name.lib
+} else {
+    write_timing_model -library_name dgu_${mode}_$name $view_dir/dgu_${mode}_$name.lib
+}
+if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/dgu.lef
 }
+
+# The drivers, loads and derates are set again for the hand-off constraints. A driver takes precedence
+# over the input transition, which is left out of the written SDC.
+foreach line [concat $drivers $loads $derates] {
+    eval $line
+}
+
+# Port delays that count from a register clock pin are turned into plain numbers at this
+# corner, so that the SDC can be read without the block's clock tree. The pin is chosen again
+# here because the clock port's driver moves every arrival.
+set raw_path $work_dir/view_${mode}_${name}_written.sdc
+write_sdc -no_timestamp $raw_path
+set file [open $raw_path]
+set written [split [read $file] "\n"]
+close $file
+
+set arrivals [dict create]
+foreach clock {clk reg_clk} {
+    lassign [at_mean_arrival $clock] -> clock_name -> pin
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+        if {$path eq "NULL"} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        dict set arrivals $clock $side [sta::time_sta_ui [$path arrival]]
+    }
+    puts "$clock: port delays count from [get_full_name $pin] at\
+        [format {%.2f} [dict get $arrivals $clock min]] (early) and\
+        [format {%.2f} [dict get $arrivals $clock max]] (late)"
+}
+
+# statements, with continuation lines joined
+set statements {}
+set pending ""
+foreach line $written {
+    if {[string index $line end] eq "\\"} {
+        append pending [string range $line 0 end-1]
+        continue
+    }
+    lappend statements [regsub -all {\s+} "$pending$line" " "]
+    set pending ""
+}
+
+# Crossing exceptions that write_sdc spells out flop by flop are given as the clock's
+# registers again, so that they stay short and match nothing on the timing model.
+set register_lists [dict create]
+foreach clock {clk reg_clk} {
+    set names {}
+    foreach register [all_registers -clock $clock] {
+        lappend names [get_full_name $register]
+    }
+    dict set register_lists [lsort $names] $clock
+}
+set list_pattern {\[list((?: \[get_cells \{[^\}]+\}\])+)\]}
+set delay_pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\]( -min| -max)?( -add_delay)? -reference_pin \[get_pins \{\S+\}\] (\[get_ports \{\S+\}\])$}
+set lines {}
+foreach statement $statements {
+    if {[regexp {^(current_design|set_input_transition) } $statement]} continue
+    if {[regexp -indices $list_pattern $statement]} {
+        foreach {whole cells} [regexp -all -inline $list_pattern $statement] {
+            set names [lsort [regsub -all {\[get_cells \{([^\}]+)\}\]} [string trim $cells] {\1}]]
+            if {[dict exists $register_lists $names]} {
+                set statement [string map [list $whole "\[all_registers -clock [dict get $register_lists $names]\]"] $statement]
+            }
+        }
+    }
+    if {![string match *-reference_pin* $statement]} {
+        lappend lines $statement
+        continue
+    }
+    if {![regexp $delay_pattern $statement -> command delay clock side add port]} {
+        error "unexpected reference pin in: $statement"
+    }
+    set sides [expr {$side eq "" ? {min max} : [string trim $side " -"]}]
+    foreach side $sides {
+        set arrival [dict get $arrivals $clock $side]
+        set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+        lappend lines [format {%s %.3f -clock [get_clocks {%s}] -%s -add_delay %s} $command $value $clock $side $port]
+    }
+}
+
+# hand-off constraints
+set file [open $view_dir/dgu_${mode}_$name.sdc w]
+puts $file "set_units -time ps -capacitance fF"
+puts $file [join $lines "\n"]
+close $file
