@@ -5,10 +5,9 @@ Biak-DGU integration
 Biak-DGU is delivered as the hardened block ``dgu``, flat in ASAP7 with ten ``fakeram_256x64``
 SRAMs inside it, and the accelerator places 16 copies. The block comes in two revisions with
 the same logic, clock tree, macro placement and outline. The base revision has the dictionary
-load port on the north edge and is signed off (run signoff-4). The ECO revision moves that
-port to the south edge and tightens the bitmap and value budgets. It is built by a script on
-the routed base and is not signed off yet, and ``signoff/pending`` lists what is still open.
-Its pin map and budgets are fixed by design and are stated here for both revisions.
+load port on the north edge and is signed off (runs signoff-4 and signoff-5). The ECO revision
+moves that port to the south edge and tightens the bitmap and value budgets. It is built by
+scripts on the routed base and is signed off with its own configuration (run signoff-eco-3).
 
 The ports, registers and outcomes are specified in *Biak-DGU interface*, and the design
 behind them in *Biak-DGU specification*.
@@ -72,9 +71,10 @@ contain that wire. With the SDC's driver, the clock of the model therefore arriv
 on the netlist with its SPEF, by about 8 ps at SS and 6 ps at FF at ``clk``, and by about 3 ps
 and 2 ps at ``reg_clk``.
 
-The clock-to-output arcs come from the late analysis only. The early analysis of the netlist
-is faster, because the ASAP7 libraries give smaller minimum pin capacitances, so a hold check
-at an output is optimistic on the model. When the chip times output hold with the model, it
+The early clock-to-output delays of the model are longer than those of the netlist's early
+analysis, so a hold check at an output is optimistic on the model. The likely cause is that the
+model keeps one table from the late analysis, while the early analysis of the netlist uses the
+smaller minimum pin capacitances of the ASAP7 libraries, which was not confirmed. When the chip times output hold with the model, it
 must add a hold margin of 22 ps at SS and 14 ps at FF at every output of the block. Output hold
 can instead be timed on the netlist with its SPEF, which needs no margin.
 
@@ -95,7 +95,7 @@ stay within the tolerance of its class:
 ============ ======================== =======================================================================
 Class        Tolerance                Reason
 ============ ======================== =======================================================================
-input setup  3 ps                     at most 1.2 ps measured, from lumped port loads and table interpolation
+input setup  3 ps                     at most 1.2 ps measured
 input hold   3 ps                     as input setup
 output setup 3 ps                     as input setup
 output hold  22 ps at SS, 14 ps at FF optimism of the model, worst measured on either revision plus 2 ps
@@ -110,16 +110,16 @@ that the model folds into its check arcs. ``make check-views-bad`` deletes the i
 ``sel_valid`` from ``dgu_func_ss.sdc`` and must see the check fail on that port.
 
 The last check gave the following ranges of the difference, in ps. The base was checked on the
-database of signoff-4. The ECO revision was checked on an earlier ECO database (eco-3), not on
-the one that is released. Both modes gave the same ranges.
+database of signoff-4, and the ECO revision on the database of eco-6. Both modes gave the same
+ranges.
 
 ======== ====== ============= ============== ============== ===============
 Revision Corner Input setup   Input hold     Output setup   Output hold
 ======== ====== ============= ============== ============== ===============
 base     SS     0.00 to 0.50  −0.85 to −0.27 −1.12 to −0.16 −19.87 to −8.21
 base     FF     −0.04 to 0.41 −0.57 to −0.05 −0.98 to −0.15 −11.88 to −3.76
-ECO      SS     0.01 to 0.50  −0.82 to −0.27 −1.12 to −0.17 −19.25 to −8.21
-ECO      FF     0.01 to 0.38  −0.55 to −0.11 −0.98 to −0.15 −10.96 to −3.76
+ECO      SS     0.01 to 0.61  −1.00 to −0.23 −1.12 to −0.16 −19.04 to −8.21
+ECO      FF     0.00 to 0.62  −0.72 to −0.11 −0.99 to −0.15 −10.41 to −3.76
 ======== ====== ============= ============== ============== ===============
 
 The largest output hold difference is at ``dict_ready`` in every case. With the drivers kept on the clock
@@ -245,8 +245,8 @@ ECO revision
 
 ``flow/eco.tcl`` moves each ``dict_`` pin to the south edge with the x position, layer and size
 that it had on the north edge. The bit order, layers and step are therefore those of the base,
-and only the pin centre moves from y = 199.6 to y = 0.2. No other pin moves. The ECO database of
-run eco-3 (``build/dgu-eco/6_final.def``) has these positions, and its other pins match the base.
+and only the pin centre moves from y = 199.6 to y = 0.2. No other pin moves, which the sign-off
+run of the ECO checks against the base (the frozen ports, signoff-eco-3).
 
 South edge of the ECO revision, pin centres at y = 0.2, from west to east:
 
