@@ -24,6 +24,7 @@ route-5       192f26c  detailed   +12.4    0        -3.9     0        0      n/a
 signoff-1     192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-1.rst <signoff-1.rst>`_
 signoff-2     192f26c  final      +12.4    0        -3.9     0        0      6,932     `signoff-2.rst <signoff-2.rst>`_
 cts-6         192f26c  CTS        +1.8     0        -23.3    n/a      n/a    n/a       `route-6.rst <route-6.rst>`_
+cts-hold      192f26c  CTS        +1.8     0        +13.9    n/a      n/a    n/a       `cts-hold.rst <cts-hold.rst>`_
 route-6       192f26c  global     +2.0     0        +18.2    0        n/a    n/a       `route-6.rst <route-6.rst>`_
 route-6       192f26c  detailed   +10.1    0        +8.4     0        0      n/a       `route-6.rst <route-6.rst>`_
 signoff-3     192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-3.rst <signoff-3.rst>`_
@@ -35,6 +36,10 @@ eco-3         192f26c  ECO        +4.8     0        +8.0     0        0      n/a
 signoff-eco-1 192f26c  final      +4.8     0        +11.8    0        28     7,248     `eco-3.rst <eco-3.rst>`_
 eco-4         192f26c  ECO        stopped  n/a      n/a      0        92     n/a       `eco-4.rst <eco-4.rst>`_
 eco-5         192f26c  ECO        stopped  n/a      n/a      0        427    n/a       `eco-5.rst <eco-5.rst>`_
+eco-6         192f26c  ECO        +6.5     0        +8.5     0        0      n/a       `eco-6.rst <eco-6.rst>`_
+signoff-eco-2 192f26c  final      +6.5     0        +11.3    0        0      7,250     `signoff-eco-3.rst <signoff-eco-3.rst>`_
+signoff-eco-3 192f26c  final      +6.5     0        +11.3    0        0      7,250     `signoff-eco-3.rst <signoff-eco-3.rst>`_
+rebuild-1     192f26c  final      +10.1    0        +11.0    0        0      n/a       `rebuild-1.rst <rebuild-1.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -43,4 +48,7 @@ that were stopped, not final counts. From route-5 on, timing is on routed parasi
 the signoff rows give the sign-off command's own figures, with the standard-cell area
 that it measures (fill and taps excluded). The ECO rows are on the ECO's own budgets, and
 the DRC figure of signoff-eco-1 is the routing check's count of corner spacing errors. The
-DRC figures of eco-4 and eco-5 are the router's markers when it stopped.
+DRC figures of eco-4 and eco-5 are the router's markers when it stopped, and that of eco-6
+counts the checker's markers between an ECO net and another net after the last round. The
+cts-hold row is a probe outside the build, with a second hold repair call on a copy of the
+clock tree stage, and its hold figure is after detailed placement.

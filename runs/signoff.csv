@@ -15,3 +15,20 @@ dgu,setup_slack_ns,0.010086
 dgu,synth_cells,47626
 dgu,timed_endpoints,34944
 dgu,wire_length_um,460169
+dgu_eco,bench_conflict_free_latency_cycles,12
+dgu_eco,bench_conflict_free_values_per_lane_cycle,1
+dgu_eco,bench_cycles,7276
+dgu_eco,cell_area_um2,7250.47
+dgu_eco,core_area_um2,25608.7
+dgu_eco,die_area_um2,26606.2
+dgu_eco,eco_changed_pct,0.591276
+dgu_eco,excepted_endpoints,13456
+dgu_eco,exceptions,19
+dgu_eco,hold_slack_ns,0.011261
+dgu_eco,max_delays_ns,11
+dgu_eco,period_ns,1
+dgu_eco,power_mw,62.3302
+dgu_eco,setup_slack_ns,0.00652
+dgu_eco,synth_cells,47626
+dgu_eco,timed_endpoints,34944
+dgu_eco,wire_length_um,468739

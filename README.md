@@ -7,54 +7,76 @@ looks each code up in a 2,048-entry dictionary of 64-bit values held in eight SR
 and two mirrors, and returns the values in row order, eight to a 512-bit beat. It is
 hardened flat in ASAP7 at 1.0 GHz with eight lanes and ten `fakeram_256x64` SRAMs.
 
-![routed layout](runs/final.png)
+| Base | ECO revision |
+|---|---|
+| ![base layout](runs/final.png) | ![ECO layout](runs/final_eco.png) |
 
-The picture is the final database of run route-6 (RTL of commit 192f26c): SRAMs in green,
-channel keep-outs in blue, cell area per square micron in grey with fillers and taps left
-out, pins in red.
+Final databases of run route-6 (base) and eco-6 (ECO revision), both on the RTL of commit
+192f26c: SRAMs in green, channel keep-outs in blue, cell area per square micron in grey
+with fillers and taps left out, pins in red. The ECO revision moves the 77 `dict_` pins
+from the west half of the north edge to the west half of the south edge, at the same x,
+layer and size, and mirrors their 327 port buffers into the south channel.
 
 ## Status
 
-The base revision is **signed off**: `signoff run signoff/dgu.toml` ended with SIGNOFF PASS
-(run signoff-4), with no sign-off item pending, and `runs/signoff.csv` holds its figures. The
-RTL is frozen at commit 192f26c. The ECO revision is not signed off yet (see Open items). The figures below
-are those of run signoff-4 and of the project's own checks on the same database, built by
-the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
+Both revisions are **signed off**. `signoff run signoff/dgu.toml` ended with SIGNOFF PASS on
+the base (run signoff-5, with the outline goal; the figures equal those of signoff-4), and
+`signoff run signoff/dgu_eco.toml` ended with SIGNOFF PASS on the ECO revision
+(run signoff-eco-3), with its own port budgets, the [frozen] table and the 4% change goal.
+`signoff/pending` is empty, and `runs/signoff.csv` holds the figures of both. The RTL is
+frozen at commit 192f26c. The base database is built by the flow of commit 4aaad20, and the
+ECO database by the ECO scripts of commit c95fcaa. The figures below come from those runs
+and from the project's own checks on the same databases. Release 1.0 has not been made
+yet (see Open items).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +10.1 ps setup at SS in functional mode; shift mode +416.6 ps | signoff-4 |
-| hold, FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps FF, +19.3 ps SS, both modes | signoff-4 |
-| clock skew, flops and SRAM clock pins | 80 ps | 55.5 ps (sign-off); 68.5 ps SS and 43.9 ps FF (`make check-clock`, late arrivals) | signoff-4 |
-| port registers near the mean clock arrival | 50 ps | 30.8 ps | signoff-4 |
-| `sel_` and `val_` port reserve for the ECO | 130 ps | `sel_` inputs +140.2 ps, `sel_ready` +216.4, `val_ready` +158.5, `val_` outputs +328.5 | `flow/report_paths.tcl` on signoff-4's database |
-| `dict_` port reserve for the ECO | 150 ps | inputs +192.9 ps, `dict_ready` +311.6 ps | `flow/report_paths.tcl` on signoff-4's database |
-| conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | signoff-4 |
-| conflict-free latency | <= 13 cycles | 12 | signoff-4 |
-| lanes | 6 to 10 | 8 | |
-| standard cells | about 50,000 (estimate) | 47,626 synthesized, 57,826 placed in the final database (7,248 um2) | signoff-4 |
-| outline | rectangle 3:2, long edges west and east, 50% start | core 131.00 x 195.48 um (1.492), die 133.16 x 199.80 um (26,606 um2); 50.0% at floorplan, 56.2% final | signoff-4 |
-| scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`) shift through on the final netlist; 44 clock gates | `make check-scan` on signoff-4's database |
-| SLVT share | <= 35% of cells | 18.5% | `make check-vt` on signoff-4's database |
-| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 460,169 um; no router marker, DRC and LVS pass | signoff-4 |
-| static IR drop at 2 mW per SRAM | <= 2% per rail | VDD 1.11%, VSS 1.01% from the stated bump sites, with 4.88 mW per SRAM | signoff-4 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-4 |
-| ECO revision | own limits and frozen checks, clock arrival within 5 ps of the base | not signed off: clock arrivals move by up to 8.35 ps (eco-3) and 11.11 ps (eco-5); on eco-3 sign-off failed routing and DRC (corner spacing) and slew, while timing (+4.8 ps setup, +11.8 ps hold), frozen and the 0.57% goal passed | signoff-eco-1, eco-5 |
+| Target | Limit | Base | ECO revision | Runs |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +10.1 ps setup at SS in functional mode; shift mode +416.6 ps | +6.5 ps; shift mode +416.6 ps | signoff-4, signoff-eco-3 |
+| hold, FF and SS, 8 ps uncertainty | slack >= 0 | +11.0 ps FF, +19.3 ps SS | +11.3 ps FF, +18.3 ps SS | signoff-4, signoff-eco-3 |
+| port budgets of the ECO | `sel_` 650 ps, `val_` 500 ps, `dict_` 450 ps outside the block | base budgets (550, 400, 450); reserve for the ECO `sel_` +140.2 ps, `val_ready` +158.5, `dict_` inputs +192.9 | every port timed at these budgets, worst output setup +119.2 ps (`sel_ready`) | `flow/report_paths.tcl` on signoff-4's database, signoff-eco-3 |
+| clock skew, flops and SRAM clock pins | 80 ps | 55.5 ps; 68.5 ps SS and 43.9 ps FF (`make check-clock`, late arrivals) | 55.3 ps; 68.5 ps SS and 44.3 ps FF | signoff-4, signoff-eco-3, `make check-eco` |
+| clock arrival of the ECO against the base | every flop and SRAM clock pin within 5 ps | | largest change 1.21 ps SS, 0.60 ps FF | `make check-arrival`, eco-6 |
+| port registers near the mean clock arrival | 50 ps | 30.8 ps | 30.5 ps | signoff-4, signoff-eco-3 |
+| cells changed by the ECO | <= 4% of placed cells | | 0.59% (15 added, 327 moved) | signoff-eco-3 |
+| conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | 1.000 | signoff-4, signoff-eco-3 |
+| conflict-free latency | <= 13 cycles | 12 | 12 | signoff-4, signoff-eco-3 |
+| lanes | 6 to 10 | 8 | 8 | |
+| standard cells | about 50,000 (estimate) | 47,626 synthesized, 57,826 placed (7,248 um2) | 57,841 placed (7,250 um2) | signoff-4, signoff-eco-3 |
+| outline | rectangle 3:2, long edges west and east, 50% start; die at most 26,607 um2 | core 131.00 x 195.48 um (1.492), die 133.16 x 199.80 um (26,606 um2); 50.0% at floorplan, 56.2% final | the same | signoff-5, signoff-eco-3 |
+| scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`) shift through on the final netlist; 44 clock gates | 16 chains shift through | `make check-scan`, `make check-eco` |
+| SLVT share | <= 35% of cells | 18.5% | 18.5% | `make check-vt`, `make check-eco` |
+| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 460,169 um; no router marker, DRC and LVS pass | signals on M2 to M7, 468,739 um; DRC and LVS pass | signoff-4, signoff-eco-3 |
+| static IR drop at 2 mW per SRAM | <= 2% per rail | VDD 1.11%, VSS 1.01% | VDD 1.12%, VSS 1.01% | signoff-4, signoff-eco-3 |
+| power at the workload, TT | | 62.3 mW | 62.3 mW | signoff-4, signoff-eco-3 |
+| hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes | `make check-eco-views` passes | views of signoff-4's and eco-6's databases |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff-5, signoff-eco-3 |
+
+The static IR drop is analysed at 4.88 mW per SRAM, which is the 2.88 mW of each SRAM's
+Liberty view plus the 2 mW that the limits add on top, so it bounds the 2 mW of the target
+from above. `cells = 100000` in the limits is a ceiling at twice the estimate, not a
+planned size.
 
 ## Open items
 
-- The limits give each SRAM 2 mW on top of the 2.88 mW that its Liberty view already
-  states, so sign-off analyses 4.88 mW per SRAM where the target names 2 mW. The grid
-  meets 2% at the higher figure. The item stands in `signoff/pending` under a key of the
-  project's own, which sign-off does not read.
-- One routed net, the 61 loads of `place5453`, reaches 318.3 ps of slew against the
-  320 ps limit. Its driver is already the SLVT twin, and a larger buffer needs a new
-  placement and route ([signoff-3](runs/signoff-3.rst)).
+- Release 1.0 is not made. It needs one `make signoff` from a clean clone of the release
+  commit (about four hours for both revisions), `signoff run --release` for both
+  configurations and CI on that commit.
+- The ECO's route stage ran its first round from make and its second and third rounds by
+  hand with the same commands ([eco-6](runs/eco-6.rst)); the whole rule has not yet run in
+  one make from a clean build.
+- The Liberty models are optimistic on output hold by up to 19.9 ps at SS and 11.9 ps at
+  FF, because they hold one clock-to-output table from the late analysis. The integration
+  notes give the chip team a hold margin of 22 ps (SS) and 14 ps (FF) on outputs, or
+  ask it to time output hold on the netlist and SPEF.
 - The hold repair after the clock tree stops at -23.3 ps on mirror 1's address pins
-  (RSZ-0064), and the repair after global routing closes them. Why the first one stops
-  was not found ([route-6](runs/route-6.rst)). On the CTS database the worst of those
-  paths already has six hold buffers and 722 ps of setup slack at SS, so setup headroom is
-  not what stops the repair.
+  (RSZ-0064). The cause is the repairer's count of inserted buffers, which falls back to
+  zero whenever it undoes a buffer on the `scan_en` input buffer, whose shift path is the
+  worst setup path while `scan_en` is left free ([cts-hold](runs/cts-hold.rst)). A second
+  repair call fixed it on a copy. The repair after global routing closes these paths in the
+  signed-off database, and the fix waits for the next rebuild of the base.
+- One routed net, the 61 loads of `place5453`, reaches 318.3 ps of slew against the
+  320 ps limit (1.7 ps of margin). Its driver is already the SLVT twin, and a larger buffer
+  needs a new placement and route ([signoff-3](runs/signoff-3.rst)).
 - One mutant survives, the entry mux of `dgu_sel_in` for a pop of one. Sign-off proves it
   equivalent: nothing is accepted while the queue holds three beats, and the entry that
   it writes is replaced before it is read.
@@ -62,17 +84,6 @@ the flow of commit 4aaad20 ([runs/signoff-4.rst](runs/signoff-4.rst)).
   input reaches.
 - The Murphi models run at two lanes, since three lanes did not finish in five minutes;
   `model/murphi/README.rst` says what they leave out.
-- The ECO revision is not signed off. Its scripts (`flow/eco.tcl`, `flow/eco_route.tcl`,
-  `flow/eco_clean.tcl`) move the `dict_` pins and their port buffers, buffer the nets that
-  the move lengthens, and route incrementally with the clock nets held. The clock arrival
-  check fails, because rerouted signal wires change the coupling of the clock nets: the new
-  dictionary wires beside the west-third clock roots moved arrivals by up to 8.35 ps
-  ([eco-3](runs/eco-3.rst)), and widening the held trunks pushed neighbours away and made
-  every arrival 7.2 ps early on average ([eco-5](runs/eco-5.rst)). On eco-3 the router also
-  left 28 corner spacing errors against the held clock wires, and a moved input buffer broke
-  the slew limit. The committed scripts are those of eco-5, whose clean-up route stopped
-  with DRT-1231, so no final database has been built with them yet, and `make eco` stops
-  at that stage (`make signoff` signs off the base before it).
 
 ## Layout of the repository
 
@@ -103,15 +114,13 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | every stage to GDS for both revisions, the hand-off views, the project's own checks and the whole sign-off run of each revision (`make signoff-base` for the base alone) |
-| `make views` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views` |
-| `make eco`, `make eco-views` | the ECO revision on the routed base (`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/eco_clean.tcl`, `flow/eco_final.tcl`) in `build/dgu-eco`, and its hand-off views with the ECO scripts in `build/views-eco` |
-| `make check-eco` | the clock arrival of every flop and SRAM clock pin against the base at SS and FF, and the skew, SLVT and scan checks on the ECO database |
+| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty models and stand-alone SDC for each mode and corner, netlist, SPEF) in `build/views`, and the check of the Liberty models against the netlist and SPEF |
+| `make eco`, `make eco-views`, `make check-eco-views` | the ECO revision on the routed base (`flow/eco.tcl`, then `flow/eco_route.tcl` and `flow/eco_check.tcl` for each round, `flow/eco_fill.tcl`, `flow/eco_final.tcl`) in `build/dgu-eco`, its hand-off views with the ECO scripts in `build/views-eco`, and their check |
+| `make check-eco` | the clock arrival of every flop and SRAM clock pin against the base at SS and FF, the clock net capacitance against the base, and the skew, SLVT and scan checks on the ECO database |
 
 `build/` holds every result and is rebuilt from the committed files. A stage runs again
 when the content of its inputs changes. Detailed routing runs on 12 threads
 (`ROUTE_THREADS`), since its result depends on the count. The routing stage took
-170 minutes and 27 GB in route-6. Placement repeated exactly when it was last tested,
-in place-3, where a rebuild gave identical databases, and a clean clone of commit 3da5d74
-rebuilt the synthesized netlist and the floorplan, placement and clock tree databases
-identical to those of route-6 (same MD5). Its routing stage was stopped to free memory for
-the ECO, so the routed databases have not been rebuilt a second time.
+170 minutes and 27 GB in route-6. A clean clone rebuilt the base to GDS with databases
+equal to those of signoff-4, the SPEF equal but for its date and the GDS equal as a layout
+([rebuild-1](runs/rebuild-1.rst)).
