@@ -45,8 +45,12 @@ their pins, are now left to the router.
 Round 1 ran from make. The later rounds ran by hand with the same commands as the rule of
 ``flow/eco.mk``, after the marker rule had been revised, and the third round's database was
 given to make as ``5_eco_route.odb``, from which make ran the fill and final stages. The
-round 1 path of the script did not change in the revision. A run of the whole rule from a
-clean build has not been made yet.
+round 1 path of the script did not change in the revision. Afterwards the committed rule ran
+whole, from ``flow/eco.tcl`` on, in an empty ECO folder (``make ECO_DIR=build/dgu-eco-r``,
+about 50 minutes beside other runs). It took three rounds with the same marker counts, and its
+round, routed and final databases, DEF and netlist are equal to these (MD5), and its SPEF
+but for the date. Only ``5_eco_grt.odb`` differs, while the DEF and guides that the route
+reads from it are equal.
 
 Results on the final database (fill, extraction, ``flow/eco_final.tcl``)::
 

@@ -61,9 +61,6 @@ planned size.
 - Release 1.0 is not made. It needs one `make signoff` from a clean clone of the release
   commit (about four hours for both revisions), `signoff run --release` for both
   configurations and CI on that commit.
-- The ECO's route stage ran its first round from make and its second and third rounds by
-  hand with the same commands ([eco-6](runs/eco-6.rst)); the whole rule has not yet run in
-  one make from a clean build.
 - The Liberty models are optimistic on output hold by up to 19.9 ps at SS and 11.9 ps at
   FF, because they hold one clock-to-output table from the late analysis. The integration
   notes give the chip team a hold margin of 22 ps (SS) and 14 ps (FF) on outputs, or
