@@ -40,6 +40,8 @@ eco-6         192f26c  ECO        +6.5     0        +8.5     0        0      n/a
 signoff-eco-2 192f26c  final      +6.5     0        +11.3    0        0      7,250     `signoff-eco-3.rst <signoff-eco-3.rst>`_
 signoff-eco-3 192f26c  final      +6.5     0        +11.3    0        0      7,250     `signoff-eco-3.rst <signoff-eco-3.rst>`_
 rebuild-1     192f26c  final      +10.1    0        +11.0    0        0      n/a       `rebuild-1.rst <rebuild-1.rst>`_
+signoff-rel-1 192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-rel-1.rst <signoff-rel-1.rst>`_
+signoff-rel-1 192f26c  final      +6.5     0        +11.3    0        0      7,250     `signoff-rel-1.rst <signoff-rel-1.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC

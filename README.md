@@ -26,8 +26,9 @@ the base (run signoff-5, with the outline goal; the figures equal those of signo
 `signoff/pending` is empty, and `runs/signoff.csv` holds the figures of both. The RTL is
 frozen at commit 192f26c. The base database is built by the flow of commit 4aaad20, and the
 ECO database by the ECO scripts of commit c95fcaa. The figures below come from those runs
-and from the project's own checks on the same databases. Release 1.0 has not been made
-yet (see Open items).
+and from the project's own checks on the same databases. `signoff run --release` passes for
+both configurations on these databases ([signoff-rel-1](runs/signoff-rel-1.rst)).
+Release 1.0 has not been made yet (see Open items).
 
 | Target | Limit | Base | ECO revision | Runs |
 |---|---|---|---|---|
@@ -59,8 +60,8 @@ planned size.
 ## Open items
 
 - Release 1.0 is not made. It needs one `make signoff` from a clean clone of the release
-  commit (about four hours for both revisions), `signoff run --release` for both
-  configurations and CI on that commit.
+  commit (about five hours for both revisions, most of it the base's detailed routing), its
+  record, and CI on that commit.
 - The Liberty models are optimistic on output hold by up to 19.9 ps at SS and 11.9 ps at
   FF, because they hold one clock-to-output table from the late analysis. The integration
   notes give the chip team a hold margin of 22 ps (SS) and 14 ps (FF) on outputs, or
