@@ -1,5 +1,5 @@
 Run eco-6: every unchanged net held, clock neighbour tracks closed
-=================================================================
+==================================================================
 
 The second approach to the clock arrival of the ECO. In eco-3 and eco-5 only the clock nets
 were held, so the router was free to move every signal wire, and the surroundings of the

@@ -1,5 +1,5 @@
 Run signoff-rel-1: the release bars on the signed-off databases
-==============================================================
+===============================================================
 
 ``signoff run signoff/dgu.toml --release`` on the base database of signoff-4 and
 ``signoff run signoff/dgu_eco.toml --release`` on the ECO database of eco-6, each with
