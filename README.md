@@ -27,8 +27,11 @@ the base (run signoff-5, with the outline goal; the figures equal those of signo
 frozen at commit 192f26c. The base database is built by the flow of commit 4aaad20, and the
 ECO database by the ECO scripts of commit c95fcaa. The figures below come from those runs
 and from the project's own checks on the same databases. `signoff run --release` passes for
-both configurations on these databases ([signoff-rel-1](runs/signoff-rel-1.rst)).
-Release 1.0 has not been made yet (see Open items).
+both configurations on these databases ([signoff-rel-1](runs/signoff-rel-1.rst)). One
+`make signoff` from a clean checkout, which rebuilds both revisions and runs every check in
+one go, has not been run yet. Its parts have: a clean clone rebuilt the base databases equal
+([rebuild-1](runs/rebuild-1.rst)), and the ECO rule rebuilt the ECO databases equal in an
+empty folder ([eco-6](runs/eco-6.rst)). Release 1.0 has not been made yet (see Open items).
 
 | Target | Limit | Base | ECO revision | Runs |
 |---|---|---|---|---|
