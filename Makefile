@@ -8,6 +8,8 @@ RTL := $(sort $(wildcard rtl/*.v))
 export FLOW_HOME PLATFORM_DIR NUM_THREADS ABC_DELAY_PS
 export BUILD_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
+# SIGNOFF_FLAGS=--release applies the release bars in make signoff
+SIGNOFF_FLAGS ?=
 SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 # unmatched objects in a constraint or script are errors
@@ -108,10 +110,10 @@ ci:
 signoff: signoff-base signoff-eco
 
 signoff-base: final check-floorplan check-clock check-vt check-scan check-x views .WAIT check-views
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 signoff-eco: signoff-base eco check-eco eco-views .WAIT check-eco-views
-	signoff run signoff/dgu_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dgu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # models
 ifneq ($(wildcard model/murphi/model.mk),)
