@@ -15,8 +15,9 @@ $(CHECK_DIR)/cells.v: tests/scan_cells.tcl
 	    || { tail -5 $(@D)/cells.log; exit 1; }
 
 # The netlist is written on every run but replaces the old one only when it differs, so the
-# simulator is built again only for a new database.
-$(SCAN_NETLIST).v: FORCE
+# simulator is built again only for a new database. The database is a prerequisite, so that
+# make -j writes the netlist only after the stage that makes it.
+$(SCAN_NETLIST).v: $(CHECKPOINT_DIR)/$(NETLIST_CHECKPOINT).odb FORCE
 	@mkdir -p $(CHECK_DIR)/new
 	@test -f $(CHECKPOINT_DIR)/$(NETLIST_CHECKPOINT).odb \
 	    || { echo "$(CHECKPOINT_DIR)/$(NETLIST_CHECKPOINT).odb does not exist"; exit 1; }
