@@ -67,6 +67,10 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_final.digest
 	    || { tail -20 $(ECO_DIR)/logs/eco_final.log; rm -f $@; exit 1; }
 	@cat $(ECO_DIR)/reports/eco_final_timing.txt
 
+# written with the final ECO database, named for make -j as in flow/pnr.mk
+$(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(PNR_FLOW)/stream_gds.py
 	klayout -zz -r $(PNR_FLOW)/stream_gds.py -rd design=dgu \
 	    -rd def_file=$(ECO_DIR)/6_final.def -rd gds_file=$@ > $(ECO_DIR)/logs/6_gds.log 2>&1 \
