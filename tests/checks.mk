@@ -82,3 +82,29 @@ check-x-bad:
 	else \
 	    echo "the X check rejected the X on scan_out, as it must"; \
 	fi
+
+# Results of this build against those of another build folder, file by file
+# (tests/compare_builds.txt); the release record runs it against the signed-off build.
+PYTHON_EXE ?= python3
+REFERENCE_BUILD ?=
+
+.PHONY: compare-builds compare-builds-bad
+compare-builds:
+	@test -n "$(REFERENCE_BUILD)" || { echo "REFERENCE_BUILD names no build folder to compare with"; exit 1; }
+	$(PYTHON_EXE) tests/compare_builds.py $(REFERENCE_BUILD) build tests/compare_builds.txt
+
+# The comparison must reject a build whose base GDS and SPEF are the ECO revision's and whose
+# DEF is missing.
+COMPARE_BAD_DIR := $(CHECK_DIR)/compare_bad
+
+compare-builds-bad: build/dgu/6_final.gds build/dgu-eco/6_final.gds
+	@rm -rf $(COMPARE_BAD_DIR)
+	@mkdir -p $(COMPARE_BAD_DIR)/dgu
+	@ln -s $(abspath build/dgu-eco/6_final.gds) $(COMPARE_BAD_DIR)/dgu/6_final.gds
+	@ln -s $(abspath build/dgu-eco/6_final.spef) $(COMPARE_BAD_DIR)/dgu/6_final.spef
+	@printf 'dgu/6_final.spef\ndgu/6_final.gds\ndgu/6_final.def\n' > $(COMPARE_BAD_DIR)/list
+	@if $(PYTHON_EXE) tests/compare_builds.py build $(COMPARE_BAD_DIR) $(COMPARE_BAD_DIR)/list; then \
+	    echo "the comparison passed another revision's files"; exit 1; \
+	else \
+	    echo "the comparison rejected the other revision's files, as it must"; \
+	fi
