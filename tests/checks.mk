@@ -90,11 +90,19 @@ REFERENCE_BUILD ?=
 
 .PHONY: compare-builds compare-builds-bad
 compare-builds:
-	@test -n "$(REFERENCE_BUILD)" || { echo "REFERENCE_BUILD names no build folder to compare with"; exit 1; }
-	$(PYTHON_EXE) tests/compare_builds.py $(REFERENCE_BUILD) build tests/compare_builds.txt
+	@test -n "$(REFERENCE_BUILD)$(REFERENCE_DIGESTS)" || { echo "neither REFERENCE_BUILD nor REFERENCE_DIGESTS names a build to compare with"; exit 1; }
+	$(if $(REFERENCE_BUILD),$(PYTHON_EXE) tests/compare_builds.py $(REFERENCE_BUILD) build tests/compare_builds.txt,$(PYTHON_EXE) tests/compare_builds.py --digests $(REFERENCE_DIGESTS) build tests/compare_builds.txt)
+
+# the digest list of this build's results, for later rebuilds to compare with (REFERENCE_DIGESTS)
+.PHONY: build-digests
+DIGESTS_FILE ?= build/digests.md5
+build-digests:
+	$(PYTHON_EXE) tests/compare_builds.py --write-digests build tests/compare_builds.txt > $(DIGESTS_FILE).new
+	@mv $(DIGESTS_FILE).new $(DIGESTS_FILE)
+	@echo "$(DIGESTS_FILE): $$(grep -vc '^#' $(DIGESTS_FILE)) files"
 
 # The comparison must reject a build whose base GDS and SPEF are the ECO revision's and whose
-# DEF is missing.
+# DEF is missing, and a digest list whose GDS digests of the two revisions are swapped.
 COMPARE_BAD_DIR := $(CHECK_DIR)/compare_bad
 
 compare-builds-bad: build/dgu/6_final.gds build/dgu-eco/6_final.gds
@@ -107,4 +115,12 @@ compare-builds-bad: build/dgu/6_final.gds build/dgu-eco/6_final.gds
 	    echo "the comparison passed another revision's files"; exit 1; \
 	else \
 	    echo "the comparison rejected the other revision's files, as it must"; \
+	fi
+	@printf 'dgu/6_final.gds\ndgu-eco/6_final.gds\n' > $(COMPARE_BAD_DIR)/list_digests
+	@$(PYTHON_EXE) tests/compare_builds.py --write-digests build $(COMPARE_BAD_DIR)/list_digests > $(COMPARE_BAD_DIR)/digests.md5
+	@sed -i 's|  dgu/6_final.gds$$|  SWAP|; s|  dgu-eco/6_final.gds$$|  dgu/6_final.gds|; s|  SWAP$$|  dgu-eco/6_final.gds|' $(COMPARE_BAD_DIR)/digests.md5
+	@if $(PYTHON_EXE) tests/compare_builds.py --digests $(COMPARE_BAD_DIR)/digests.md5 build $(COMPARE_BAD_DIR)/list_digests; then \
+	    echo "the digest comparison passed swapped GDS digests"; exit 1; \
+	else \
+	    echo "the digest comparison rejected the swapped GDS digests, as it must"; \
 	fi
