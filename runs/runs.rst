@@ -42,6 +42,8 @@ signoff-eco-3 192f26c  final      +6.5     0        +11.3    0        0      7,2
 rebuild-1     192f26c  final      +10.1    0        +11.0    0        0      n/a       `rebuild-1.rst <rebuild-1.rst>`_
 signoff-rel-1 192f26c  final      +10.1    0        +11.0    0        0      7,248     `signoff-rel-1.rst <signoff-rel-1.rst>`_
 signoff-rel-1 192f26c  final      +6.5     0        +11.3    0        0      7,250     `signoff-rel-1.rst <signoff-rel-1.rst>`_
+release-1     3abc4cb  final      +10.1    0        +11.0    0        0      7,248     `release-1.rst <release-1.rst>`_
+release-1     3abc4cb  final      +6.5     0        +11.3    0        0      7,250     `release-1.rst <release-1.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC

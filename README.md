@@ -19,19 +19,20 @@ layer and size, and mirrors their 327 port buffers into the south channel.
 
 ## Status
 
-Both revisions are **signed off**. `signoff run signoff/dgu.toml` ended with SIGNOFF PASS on
-the base (run signoff-5, with the outline goal; the figures equal those of signoff-4), and
-`signoff run signoff/dgu_eco.toml` ended with SIGNOFF PASS on the ECO revision
-(run signoff-eco-3), with its own port budgets, the [frozen] table and the 4% change goal.
-`signoff/pending` is empty, and `runs/signoff.csv` holds the figures of both. The RTL is
-frozen at commit 192f26c. The base database is built by the flow of commit 4aaad20, and the
-ECO database by the ECO scripts of commit c95fcaa. The figures below come from those runs
-and from the project's own checks on the same databases. `signoff run --release` passes for
-both configurations on these databases ([signoff-rel-1](runs/signoff-rel-1.rst)). One
-`make signoff` from a clean checkout, which rebuilds both revisions and runs every check in
-one go, has not been run yet. Its parts have: a clean clone rebuilt the base databases equal
-([rebuild-1](runs/rebuild-1.rst)), and the ECO rule rebuilt the ECO databases equal in an
-empty folder ([eco-6](runs/eco-6.rst)). Release 1.0 has not been made yet (see Open items).
+**Release 1.0** is commit 3abc4cb. Both revisions are **signed off**: one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit rebuilt both revisions to GDS,
+their hand-off views and the project's own checks, and ended with SIGNOFF PASS for
+`signoff/dgu.toml --release` (base) and `signoff/dgu_eco.toml --release` (ECO revision,
+with its own port budgets, the [frozen] table and the 4% change goal), in 5.4 hours
+([release-1](runs/release-1.rst)). CI passed on the same commit. `signoff/pending` is
+empty, and `runs/signoff.csv` holds the figures of both revisions, which the record check
+of both release runs found equal. Later commits add only records, documents and checks
+of the project's own; none changes the RTL, the constraints or the flow. The RTL is frozen
+at commit 192f26c.
+
+The figures below come from the sign-off runs signoff-4 (base) and signoff-eco-3 (ECO
+revision) and from the project's own checks on the same databases; the release run gave
+the same figures on its rebuilt databases ([release-1](runs/release-1.rst)).
 
 | Target | Limit | Base | ECO revision | Runs |
 |---|---|---|---|---|
@@ -52,8 +53,8 @@ empty folder ([eco-6](runs/eco-6.rst)). Release 1.0 has not been made yet (see O
 | routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 460,169 um; no router marker, DRC and LVS pass | signals on M2 to M7, 468,739 um; DRC and LVS pass | signoff-4, signoff-eco-3 |
 | static IR drop at 2 mW per SRAM | <= 2% per rail | VDD 1.11%, VSS 1.01% | VDD 1.12%, VSS 1.01% | signoff-4, signoff-eco-3 |
 | power at the workload, TT | | 62.3 mW | 62.3 mW | signoff-4, signoff-eco-3 |
-| hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes | `make check-eco-views` passes | views of signoff-4's and eco-6's databases |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff-5, signoff-eco-3 |
+| hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes | `make check-eco-views` passes | views of signoff-4's and eco-6's databases, release-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff-5, signoff-eco-3, release-1 (`--release`, rebuilt from a clean clone) |
 
 The static IR drop is analysed at 4.88 mW per SRAM, which is the 2.88 mW of each SRAM's
 Liberty view plus the 2 mW that the limits add on top, so it bounds the 2 mW of the target
@@ -62,9 +63,6 @@ planned size.
 
 ## Open items
 
-- Release 1.0 is not made. It needs one `make signoff` from a clean clone of the release
-  commit (about five hours for both revisions, most of it the base's detailed routing), its
-  record, and CI on that commit.
 - The Liberty models are optimistic on output hold by up to 19.9 ps at SS and 11.9 ps at
   FF, because they hold one clock-to-output table from the late analysis. The integration
   notes give the chip team a hold margin of 22 ps (SS) and 14 ps (FF) on outputs, or
@@ -86,6 +84,24 @@ planned size.
 - The Murphi models run at two lanes, since three lanes did not finish in five minutes;
   `model/murphi/README.rst` says what they leave out.
 
+- Sign-off's DRC samples the die: each run reads 56 of its 280 windows (the deck's own
+  sampling; `--seed` draws others), and leaves 14 rules that the kit's stock blocks break
+  too unjudged. The ECO's own marker check (`flow/eco_check.tcl`) leaves five markers on one
+  ECO net alone (a 75 nm M4 jog of `net9012` between its V3 and V4 cuts), by its rule; the
+  router counts none there and the DRC windows that sign-off drew passed
+  ([eco-6](runs/eco-6.rst)).
+- The equivalence of RTL and netlist rests for one of 20,852 compare points
+  (`cmp_lane_reg[11]`) on 20,000 random cycles, not on a proof, and compares with
+  `scan_en` at 0 only (sign-off's notes in [release-1](runs/release-1.rst)).
+- The power and IR figures rest on the SRAM's typical-only Liberty view and the limits'
+  2 mW per SRAM, and are estimates; power leaves glitches out.
+- The release run's databases could not be compared byte for byte with those of signoff-4
+  and eco-6, whose build folders were not on the machine; the record check and every own
+  check gave the same figures. Its digests are committed (`runs/release-1.md5`) for later
+  rebuilds.
+- `make -j signoff` orders the view checks with `.WAIT`, which needs GNU make 4.4 or later
+  (4.4.1 here); an older make must run it without `-j`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -102,7 +118,7 @@ planned size.
 
 ## Tools
 
-The project needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
+The project needs GNU make 4.4 or later, Python 3, Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
 Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`,
 Rumur for `make model`, and the sign-off command `signoff`, which is the project's
 sign-off: only its SIGNOFF PASS counts as signed off.
@@ -118,10 +134,12 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty models and stand-alone SDC for each mode and corner, netlist, SPEF) in `build/views`, and the check of the Liberty models against the netlist and SPEF |
 | `make eco`, `make eco-views`, `make check-eco-views` | the ECO revision on the routed base (`flow/eco.tcl`, then `flow/eco_route.tcl` and `flow/eco_check.tcl` for each round, `flow/eco_fill.tcl`, `flow/eco_final.tcl`) in `build/dgu-eco`, its hand-off views with the ECO scripts in `build/views-eco`, and their check |
 | `make check-eco` | the clock arrival of every flop and SRAM clock pin against the base at SS and FF, the clock net capacitance against the base, and the skew, SLVT and scan checks on the ECO database |
+| `make compare-builds REFERENCE_DIGESTS=runs/release-1.md5` | compares this build's databases, DEF, netlists, SPEF, GDS and views with release 1.0, file by file (`REFERENCE_BUILD=` another build folder instead); `make build-digests` writes the digest list of a build, and `make compare-builds-bad` shows that the comparison rejects wrong files |
 
 `build/` holds every result and is rebuilt from the committed files. A stage runs again
 when the content of its inputs changes. Detailed routing runs on 12 threads
 (`ROUTE_THREADS`), since its result depends on the count. The routing stage took
-170 minutes and 27 GB in route-6. A clean clone rebuilt the base to GDS with databases
+166.5 minutes and 27.0 GB in release-1, and the whole `make -j2 signoff` 5 hours 22 minutes
+on 15 cores, with 26.8 GB of the machine's 47 GB in use at most. A clean clone rebuilt the base to GDS with databases
 equal to those of signoff-4, the SPEF equal but for its date and the GDS equal as a layout
 ([rebuild-1](runs/rebuild-1.rst)).
