@@ -25,8 +25,8 @@ their hand-off views and the project's own checks, and ended with SIGNOFF PASS f
 `signoff/dgu.toml --release` (base) and `signoff/dgu_eco.toml --release` (ECO revision,
 with its own port budgets, the [frozen] table and the 4% change goal), in 5.4 hours
 ([release-1](runs/release-1.rst)). CI passed on the same commit. `signoff/pending` is
-empty, and `runs/signoff.csv` holds the figures of both revisions, which the record check
-of both release runs found equal. Later commits add only records, documents and checks
+empty, and `runs/signoff.csv` holds the figures of both revisions, against which the record
+check of both release runs passed on every item. Later commits add only records, documents and checks
 of the project's own; none changes the RTL, the constraints or the flow. The RTL is frozen
 at commit 192f26c.
 
@@ -83,13 +83,12 @@ planned size.
   input reaches.
 - The Murphi models run at two lanes, since three lanes did not finish in five minutes;
   `model/murphi/README.rst` says what they leave out.
-
 - Sign-off's DRC samples the die: each run reads 56 of its 280 windows (the deck's own
   sampling; `--seed` draws others), and leaves 14 rules that the kit's stock blocks break
   too unjudged. The ECO's own marker check (`flow/eco_check.tcl`) leaves five markers on one
   ECO net alone (a 75 nm M4 jog of `net9012` between its V3 and V4 cuts), by its rule; the
-  router counts none there and the DRC windows that sign-off drew passed
-  ([eco-6](runs/eco-6.rst)).
+  router counts none there, and sign-off's DRC passed on the windows that it drew, which
+  were not checked to cover that spot ([eco-6](runs/eco-6.rst)).
 - The equivalence of RTL and netlist rests for one of 20,852 compare points
   (`cmp_lane_reg[11]`) on 20,000 random cycles, not on a proof, and compares with
   `scan_en` at 0 only (sign-off's notes in [release-1](runs/release-1.rst)).
