@@ -7,11 +7,21 @@ MODEL_RUNS := dgu_messages dgu_pipeline dgu_pipeline_return
 MODEL_FAULTS := dgu_messages_decode_at_sram dgu_messages_enable_before_write dgu_messages_keep_hits \
                 dgu_pipeline_decode_at_sram dgu_pipeline_return_skip_credit
 
-.PHONY: model model-faults
+MODEL_WIDE_RUNS := dgu_messages_3lanes dgu_pipeline_3lanes
+MODEL_WIDE_FAULTS := dgu_messages_3lanes_decode_at_sram
+MODEL_WIDE_TIMEOUT := 14400
+
+.PHONY: model model-faults model-three-lanes model-three-lanes-faults
 
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass)
 
 model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/%.fail)
+
+# three lanes, so that a lane can lose to both the bank and the mirror winner; hours, not
+# minutes (see README.rst), and not part of make model
+model-three-lanes: $(MODEL_WIDE_RUNS:%=$(MODEL_BUILD)/%.wide)
+
+model-three-lanes-faults: $(MODEL_WIDE_FAULTS:%=$(MODEL_BUILD)/%.widefail)
 
 $(MODEL_BUILD)/dgu_messages.m: $(MODEL_SOURCE)/dgu_messages.m
 	mkdir -p $(MODEL_BUILD)
@@ -48,6 +58,21 @@ $(MODEL_BUILD)/dgu_pipeline_decode_at_sram.m: $(MODEL_SOURCE)/dgu_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed 's/^  DECODE_AT_SRAM: false;/  DECODE_AT_SRAM: true;/' $< > $@
 
+$(MODEL_BUILD)/dgu_messages_3lanes.m: $(MODEL_SOURCE)/dgu_messages.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  LANES: 2;/  LANES: 3;/' -e 's/^  GROUP_CHOICES: 20;/  GROUP_CHOICES: 84;/' $< > $@
+	grep -q '^  LANES: 3;' $@ && grep -q '^  GROUP_CHOICES: 84;' $@
+
+# groups of one to three lanes: 4 + 16 + 64 codes, and two choices without lanes
+$(MODEL_BUILD)/dgu_pipeline_3lanes.m: $(MODEL_SOURCE)/dgu_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  LANES: 2;/  LANES: 3;/' -e 's/^  GROUP_CHOICES: 22;/  GROUP_CHOICES: 86;/' $< > $@
+	grep -q '^  LANES: 3;' $@ && grep -q '^  GROUP_CHOICES: 86;' $@
+
+$(MODEL_BUILD)/%_3lanes_decode_at_sram.m: $(MODEL_BUILD)/%_3lanes.m
+	sed 's/^  DECODE_AT_SRAM: false;/  DECODE_AT_SRAM: true;/' $< > $@
+	grep -q '^  DECODE_AT_SRAM: true;' $@
+
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
@@ -58,6 +83,15 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
 	timeout 300 ./$< > $(MODEL_BUILD)/$*.log 2>&1
 	grep -q "No error found" $(MODEL_BUILD)/$*.log
 	grep -a "states," $(MODEL_BUILD)/$*.log | tee $@
+
+$(MODEL_BUILD)/%.wide: $(MODEL_BUILD)/%.bin
+	timeout $(MODEL_WIDE_TIMEOUT) ./$< > $(MODEL_BUILD)/$*.log 2>&1
+	grep -q "No error found" $(MODEL_BUILD)/$*.log
+	grep -a "states," $(MODEL_BUILD)/$*.log | tee $@
+
+$(MODEL_BUILD)/%.widefail: $(MODEL_BUILD)/%.bin
+	! timeout $(MODEL_WIDE_TIMEOUT) ./$< > $(MODEL_BUILD)/$*.log 2>&1
+	grep -a -A2 "error trace for the error" $(MODEL_BUILD)/$*.log | tee $@
 
 # a fault model passes when the checker reports its error
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.bin

@@ -81,8 +81,12 @@ planned size.
   it writes is replaced before it is read.
 - Coverage leaves the default arm of the counter select in `dgu_counters`, which no legal
   input reaches.
-- The Murphi models run at two lanes, since three lanes did not finish in five minutes;
-  `model/murphi/README.rst` says what they leave out.
+- `make model` runs the Murphi models at two lanes. At three lanes (`make
+  model-three-lanes`, hours and up to 12 GB) the message model (180.6 million states) and
+  the pipeline's arbitration configuration (10.1 million states) found no error; the
+  pipeline's return configuration has not run at three lanes, and its `DECODE_AT_SRAM`
+  fault at three lanes did not report within an hour. `model/murphi/README.rst` says what
+  the models leave out.
 - Sign-off's DRC samples the die: each run reads 56 of its 280 windows (the deck's own
   sampling; `--seed` draws others), and leaves 14 rules that the kit's stock blocks break
   too unjudged. The ECO's own marker check (`flow/eco_check.tcl`) leaves five markers on one
@@ -128,7 +132,7 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, synthesis through placement with its setup checks, early sign-off and the floorplan check |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
-| `make model` | the Murphi models (outside CI) |
+| `make model` | the Murphi models (outside CI); `make model-three-lanes` checks them at three lanes, in hours |
 | `make signoff` | every stage to GDS for both revisions, the hand-off views, the project's own checks and the whole sign-off run of each revision (`make signoff-base` for the base alone) |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty models and stand-alone SDC for each mode and corner, netlist, SPEF) in `build/views`, and the check of the Liberty models against the netlist and SPEF |
 | `make eco`, `make eco-views`, `make check-eco-views` | the ECO revision on the routed base (`flow/eco.tcl`, then `flow/eco_route.tcl` and `flow/eco_check.tcl` for each round, `flow/eco_fill.tcl`, `flow/eco_final.tcl`) in `build/dgu-eco`, its hand-off views with the ECO scripts in `build/views-eco`, and their check |
