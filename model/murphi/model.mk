@@ -7,7 +7,7 @@ MODEL_RUNS := dgu_messages dgu_pipeline dgu_pipeline_return
 MODEL_FAULTS := dgu_messages_decode_at_sram dgu_messages_enable_before_write dgu_messages_keep_hits \
                 dgu_pipeline_decode_at_sram dgu_pipeline_return_skip_credit
 
-MODEL_WIDE_RUNS := dgu_messages_3lanes dgu_pipeline_3lanes
+MODEL_WIDE_RUNS := dgu_messages_3lanes dgu_pipeline_3lanes dgu_pipeline_return_3lanes
 MODEL_WIDE_FAULTS := dgu_messages_3lanes_decode_at_sram
 MODEL_WIDE_TIMEOUT := 14400
 
@@ -68,6 +68,10 @@ $(MODEL_BUILD)/dgu_pipeline_3lanes.m: $(MODEL_SOURCE)/dgu_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  LANES: 2;/  LANES: 3;/' -e 's/^  GROUP_CHOICES: 22;/  GROUP_CHOICES: 86;/' $< > $@
 	grep -q '^  LANES: 3;' $@ && grep -q '^  GROUP_CHOICES: 86;' $@
+
+$(MODEL_BUILD)/dgu_pipeline_return_3lanes.m: $(MODEL_BUILD)/dgu_pipeline_return.m
+	sed -e 's/^  LANES: 2;/  LANES: 3;/' -e 's/^  GROUP_CHOICES: 22;/  GROUP_CHOICES: 86;/' $< > $@
+	grep -q '^  LANES: 3;' $@ && grep -q '^  GROUP_CHOICES: 86;' $@ && grep -q '^  RETURN_SIDE: true;' $@
 
 $(MODEL_BUILD)/%_3lanes_decode_at_sram.m: $(MODEL_BUILD)/%_3lanes.m
 	sed 's/^  DECODE_AT_SRAM: false;/  DECODE_AT_SRAM: true;/' $< > $@

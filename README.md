@@ -83,9 +83,9 @@ planned size.
   input reaches.
 - `make model` runs the Murphi models at two lanes. At three lanes (`make
   model-three-lanes`, hours and up to 12 GB) the message model (180.6 million states) and
-  the pipeline's arbitration configuration (10.1 million states) found no error; the
-  pipeline's return configuration has not run at three lanes, and its `DECODE_AT_SRAM`
-  fault at three lanes did not report within an hour. `model/murphi/README.rst` says what
+  the pipeline's arbitration and return configurations (10.1 and 1.8 million states) found
+  no error; the pipeline's `DECODE_AT_SRAM` fault at three lanes did not report within an
+  hour, so that fault is seen at two lanes only. `model/murphi/README.rst` says what
   the models leave out.
 - Sign-off's DRC samples the die: each run reads 56 of its 280 windows (the deck's own
   sampling; `--seed` draws others), and leaves 14 rules that the kit's stock blocks break
