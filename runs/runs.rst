@@ -44,6 +44,8 @@ signoff-rel-1 192f26c  final      +10.1    0        +11.0    0        0      7,2
 signoff-rel-1 192f26c  final      +6.5     0        +11.3    0        0      7,250     `signoff-rel-1.rst <signoff-rel-1.rst>`_
 release-1     3abc4cb  final      +10.1    0        +11.0    0        0      7,248     `release-1.rst <release-1.rst>`_
 release-1     3abc4cb  final      +6.5     0        +11.3    0        0      7,250     `release-1.rst <release-1.rst>`_
+drc-seeds     3abc4cb  DRC        n/a      n/a      n/a      n/a      0      n/a       `drc-seeds.rst <drc-seeds.rst>`_
+drc-seeds     3abc4cb  ECO DRC    n/a      n/a      n/a      n/a      0      n/a       `drc-seeds.rst <drc-seeds.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -55,4 +57,6 @@ the DRC figure of signoff-eco-1 is the routing check's count of corner spacing e
 DRC figures of eco-4 and eco-5 are the router's markers when it stopped, and that of eco-6
 counts the checker's markers between an ECO net and another net after the last round. The
 cts-hold row is a probe outside the build, with a second hold repair call on a copy of the
-clock tree stage, and its hold figure is after detailed placement.
+clock tree stage, and its hold figure is after detailed placement. The drc-seeds rows are
+sign-off's drc check alone on the release-1 databases, with seven further draws of windows
+for each revision.

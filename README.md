@@ -87,12 +87,15 @@ planned size.
   no error; the pipeline's `DECODE_AT_SRAM` fault at three lanes did not report within an
   hour, so that fault is seen at two lanes only. `model/murphi/README.rst` says what
   the models leave out.
-- Sign-off's DRC samples the die: each run reads 56 of its 280 windows (the deck's own
-  sampling; `--seed` draws others), and leaves 14 rules that the kit's stock blocks break
-  too unjudged. The ECO's own marker check (`flow/eco_check.tcl`) leaves five markers on one
-  ECO net alone (a 75 nm M4 jog of `net9012` between its V3 and V4 cuts), by its rule; the
-  router counts none there, and sign-off's DRC passed on the windows that it drew, which
-  were not checked to cover that spot ([eco-6](runs/eco-6.rst)).
+- Sign-off's DRC samples the die: each run reads 56 of its 280 squares of about 10 µm (its
+  own draw; `--seed` draws others), and leaves unjudged the rules that the kit's stock blocks
+  break too (16 such rules seen). Review runs of the drc check with seven further seeds on
+  the release databases passed, so that 175 (base) and 180 (ECO) of the 280 squares have
+  passed the deck; of the rest, 68 and 67 lie at least half under the SRAMs, and 37 and 33
+  in the logic or on the die's edge have never been judged ([drc-seeds](runs/drc-seeds.rst)).
+  The ECO's own marker check (`flow/eco_check.tcl`) leaves five markers on one ECO net alone
+  (a 75 nm M4 jog of `net9012`), by its rule; ECO seed 7 drew that square and passed, with
+  no marker of any rule on the jog.
 - The equivalence of RTL and netlist rests for one of 20,852 compare points
   (`cmp_lane_reg[11]`) on 20,000 random cycles, not on a proof, and compares with
   `scan_en` at 0 only (sign-off's notes in [release-1](runs/release-1.rst)).
