@@ -28,7 +28,7 @@ starts, when every window file is cut (about four minutes, nothing judged).
 ``runs/drc_windows.py`` reads the window files back, finds each one's square from its vias
 and prints the squares of each run, the union, the squares of a named spot and, with the
 database's DEF and the SRAM LEF, how much of the squares left out lies under the SRAMs.
-Draws of the ECO revision were cut for seeds 2 to 37. Seed 7 (and seed 16) draws the
+Draws of the ECO revision were cut for seeds 2 to 47 (38 to 47 after the judged runs). Seed 7 (and seed 16) draws the
 square of the ``net9012`` spot, square (5, 2). The other seeds for full runs were taken in
 the order of the new squares that each adds (30, 4, 20, 22 after 1, 2, 3, 7), and the
 base ran the same seeds, which draw nearly the same squares there (55 of 56 for the
@@ -79,8 +79,9 @@ Result (``runs/drc_windows.py`` on the folders above)::
                 9 others on the die's edge, 24 others inside
     spot net9012 at (52.593, 23.916) um: square (5, 2), in a run whose drc passed
 
-The ECO's draw-only cuts of seeds 5 to 37 reach 210 squares in all, but only the 180
-above were judged. Most squares left out lie at least half under the SRAMs, which sign-off
+With the draw-only cuts of seeds 5 to 47 the ECO's draws reach 218 squares in all, but
+only the 180 above were judged; the seeds not run add at most four new squares each, so no
+further run was judged. Most squares left out lie at least half under the SRAMs, which sign-off
 takes as black boxes with their LEF pins; 24 (ECO) and 29 (base) squares in the logic are
 still unjudged, mostly beside the SRAM edges and in the columns between them.
 
