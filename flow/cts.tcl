@@ -201,6 +201,11 @@ report_corner_timing "cts before repair" $summary
 repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15
+
+# The repairer sets its count of inserted buffers back to zero whenever it undoes one that
+# hurts the worst setup path, here the free scan_en, and then stops early (RSZ-0064) with
+# the mirror SRAM address pins short. A second call starts from that state and closes them.
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

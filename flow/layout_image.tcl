@@ -1,7 +1,8 @@
 read_db $::env(BUILD_DIR)/$::env(IMAGE_CHECKPOINT).odb
 
 # The GUI leaves out cells smaller than a pixel, so the picture is drawn from the database:
-# cell area per 1 um bin in grey, macros in green, soft keep-outs in blue, pins in red.
+# cell area per 1 um bin in grey, macros in green, soft keep-outs in blue, pins in red and
+# spare cells in yellow.
 # Fillers and taps are left out, so that a filled database shows its logic.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -62,6 +63,14 @@ foreach inst [$block getInsts] {
             set pixel($x,[expr {$rows - 1 - $y}]) [binary format c3 {-126 -56 120}]
         }
     }
+}
+
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set pixel($x,[expr {$rows - 1 - $y}]) [binary format c3 {-16 -56 0}]
 }
 
 foreach bterm [$block getBTerms] {

@@ -49,6 +49,10 @@ if {$::env(PLACE_STEP) eq "global"} {
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 estimate_parasitics -placement
+
+# A buffer of 61 loads met its slew at placement and reached 318 ps of the 320 ps limit once
+# routed, where its wire grew. Nets are split at 40 loads here, for this repair only.
+set_max_fanout 40 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4

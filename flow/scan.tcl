@@ -1,7 +1,7 @@
 if {$::env(SCAN_STEP) eq "replace"} {
     set checkpoint 2_pdn
 } else {
-    set checkpoint 3_1_global
+    set checkpoint 3_1_spares
 }
 source [file dirname [info script]]/common.tcl
 set block [ord::get_db_block]
