@@ -144,3 +144,49 @@ Second reading
      - The staging row moves a beat on whenever the skid register is empty, judged by a registered skid-occupied flag and not by ``val_ready``.
      - bench run test=backpressure, with a writer that waits for ``val_valid`` before raising ``val_ready``
      - passes (bench at 0597e22)
+
+Release 1.1
+===========
+
+The plan for spare cells and the metal-only change of RETRIES was read in the same way before its scripts were written, and showed five more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - MR-1
+     - Release 1.0 rebuilt two configurations in 322 minutes. The metal-only revision can start only from the I/O ECO's final database, at about 250 minutes, and its route round, marker check, fill, own checks and sign-off take it to 335 to 365 minutes, before the spare cells lengthen the base.
+     - high
+     - ``make -j3 signoff`` builds the three configurations, each sign-off starts as soon as its database and checks are done, the metal-only nets route in one round, and each stage records its time.
+     - the release run's record of stage times
+     - open: the release run from a clean clone is still to be made
+   * - MR-2
+     - A patch built from whole register cones asks for a new 32-bit incrementer of some 45 cells for the RETRIES counter, since gate names never match between the two netlists. The two to four spare groups near the counter can't supply it on M2 to M5.
+     - high
+     - The patch is cut at the counter's increment. The upper increment bits go to tie cells, and the lowest is the OR of the lanes not served with the reset term, about eight spare gates.
+     - ``equiv`` of ``dgu_meco`` against the patched synthesis, and the record of spares used
+     - open
+   * - MR-3
+     - A flop moved 1.21 ps by the I/O ECO and 4.5 ps by the metal-only change passes a check against the I/O ECO, yet arrives 5.7 ps from the base, against which the chip closed its timing. The change count has the same gap.
+     - high
+     - The arrival check of ``dgu_meco`` compares with the base at SS and FF, and its change count adds the I/O ECO's changed cells to its own.
+     - ``make check-meco`` (arrival against the base) and the change figure in the record
+     - open
+   * - MR-4
+     - The requirements ask that every cell serve the function and that the I/O ECO change no RTL, and name neither spare cells nor the new RETRIES function.
+     - medium
+     - The synthesized count stays the design's size and the spares are counted apart as the block's provision for metal-only changes. The I/O ECO revision keeps the frozen RTL. The new function is a third revision whose RTL change is a patch in ``eco/``. The specification states both.
+     - the specification's sections on spare cells and revisions, and ``equiv`` of ``dgu_eco`` with the frozen RTL
+     - open
+   * - MR-5
+     - A sticky status bit of the register block would need a ``reg_clk`` flop, and a core-clock spare there is either an unsynchronized crossing or a change of the frozen clock tree and of a ``clk`` chain.
+     - medium
+     - Two spare groups beside the register block have their flops on ``reg_clk`` and on chain 15.
+     - the scan check with the spare flops in their chains, and the spare map
+     - open

@@ -461,6 +461,49 @@ other units               640     97
 The return side holds three group slots (1,536 value flops against the 512 planned), because a group a cycle must keep flowing while two groups are in the SRAM and read stages and the packer may stall.
 The outline is set from this synthesis (see Floorplan).
 
+Spare cells
+===========
+
+The base carries spare cells so that a later change of function can be made in the metal layers alone.
+They are the block's provision for such changes and serve no function until a change connects them.
+The synthesized cell count stays the design's size, and the spares are counted apart from it.
+
+A spare group holds 17 cells:
+
+============================================= ===== =====================================
+Cells                                         Count Use
+============================================= ===== =====================================
+``NAND2x1``, ``NOR2x1``                       1 each logic
+``INVx1``, ``INVx2``                          1 each logic, polarity
+``AOI22x1``, ``OAI22x1``                      1 each two-level logic, muxes
+``XOR2x2``, ``AND2x2``, ``OR2x2``             1 each logic
+``BUFx4``                                     1     repeater
+``NAND2x1``, ``NOR2x1``, ``INVx1`` in SLVT    1 each fast paths, since a metal change can't swap threshold
+``SDFHx1``                                    2     state, on the group's clock and scan chain
+``TIEHIx1``, ``TIELOx1``                      1 each constants for the group and for a change
+============================================= ===== =====================================
+
+All other cells are LVT.
+Every gate input is tied to the group's tie-low cell and every gate output is left open.
+Gates and tie cells are dont_touch, so that no repair, resizing or removal takes them.
+
+There are 42 groups, 714 cells and 85.7 µm² of cell area, about 1.5% of the cells at placement and 1.2% of the final cells.
+Thirty groups stand on a grid of six columns and five rows over the middle band (21.8 µm by 22.3 µm), so that every point of the band is within about 15 µm of a group.
+Ten more stand at the channel mouths, one in front of the address pins of each SRAM, 2 µm into the band and 4 µm to the macro side of the pin edge.
+The last two stand 3 µm north and south of the centre of the ``reg_clk`` flops, beside the register block.
+``build/dgu/spares.txt`` lists the groups with their places.
+
+Spares are created by ``flow/spares.tcl`` after global placement and before scan stitching, and the detailed placer legalizes them with the rest.
+The flops of the 40 core groups are sinks of the ungated ``clk`` and those of the two register groups sinks of ``reg_clk``.
+They are left free for the tree builder, which stops on a dont_touch sink.
+Their data inputs are tied low, and they are stitched into the chains of their domain like any other flop, so that a flop used later stays scanned and the chains stay balanced.
+Spare flops count in skew and in the clock arrival check.
+
+A change uses the spares nearest to the logic that it changes.
+It disconnects a gate's inputs from the tie net and connects them to the nets of the change, connects the gate's output, and routes only the changed nets.
+No cell is added, moved or resized, so the base layers stay as they are.
+A spare flop is used by moving its data input off the tie net, and its clock and scan connections stay.
+
 ECO revision
 ============
 
