@@ -1,0 +1,50 @@
+# metal-only revision: RETRIES counts conflict cycles
+MECO_DIR ?= build/dgu-meco
+MECO_PATCH := eco/retries_conflict_cycles.patch
+MECO_CONFIG := signoff/dgu_meco.toml
+MECO_SOURCES = $(shell find rtl model tb -type f | LC_ALL=C sort)
+
+.PHONY: meco-src meco-synth meco-bench
+
+# patched copy of the sources
+# The copy is remade only when the digest of the sources and the patch changes. The patch is
+# applied without fuzz and never reversed, so a patch that no longer fits the frozen sources
+# stops the build.
+$(MECO_DIR)/src.md5: $(MECO_PATCH) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(MECO_SOURCES) $(MECO_PATCH) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(MECO_DIR)/src/patch.log: $(MECO_DIR)/src.md5
+	@rm -rf $(MECO_DIR)/src $(MECO_DIR)/src.new
+	@mkdir -p $(MECO_DIR)/src.new
+	@cp -r rtl model tb $(MECO_DIR)/src.new/
+	@patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(MECO_DIR)/src.new \
+	    -i $(CURDIR)/$(MECO_PATCH) > $(MECO_DIR)/src.new/patch.log 2>&1 \
+	    || { cat $(MECO_DIR)/src.new/patch.log; echo "$(MECO_PATCH) does not apply to rtl/, model/ and tb/"; exit 1; }
+	@mv $(MECO_DIR)/src.new $(MECO_DIR)/src
+	@cat $@
+
+meco-src: $(MECO_DIR)/src/patch.log
+
+# synthesis of the patched RTL
+# flow/synth.tcl runs unchanged, with the patched copy as its RTL.
+MECO_SYNTH_DIR := $(MECO_DIR)/synth
+MECO_RTL = $(addprefix $(MECO_DIR)/src/,$(RTL))
+
+$(MECO_SYNTH_DIR)/synth.md5: $(MECO_DIR)/src/patch.log flow/synth.tcl FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(MECO_RTL) flow/synth.tcl; echo '$(synth_settings)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(MECO_SYNTH_DIR)/1_synth.v: $(MECO_SYNTH_DIR)/synth.md5
+	@echo "meco synth: flow/synth.tcl on $(MECO_DIR)/src/rtl"
+	@BUILD_DIR=$(MECO_SYNTH_DIR) RTL_FILES="$(MECO_RTL)" yosys -c flow/synth.tcl > $(MECO_SYNTH_DIR)/1_synth.log 2>&1 \
+	    || { tail -20 $(MECO_SYNTH_DIR)/1_synth.log; exit 1; }
+	@grep -A3 'Chip area for module' $(MECO_SYNTH_DIR)/1_synth.stat.rpt
+
+meco-synth: $(MECO_SYNTH_DIR)/1_synth.v
+
+# bench, mutants and coverage on the patched sources
+meco-bench: $(MECO_DIR)/src/patch.log
+	signoff run $(MECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff-meco-bench
