@@ -57,6 +57,9 @@ floorplan place cts route final check-floorplan $(PLACED):
 	@exit 1
 endif
 
+# metal-only revision
+include eco/meco.mk
+
 # checks
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-bench
