@@ -249,7 +249,7 @@ Register map
      - RETRIES
      - read
      - 0 by ``rst_n``
-     - [31:0] lane retries
+     - [31:0] lane retries, or retry cycles in ``dgu_meco``
    * - 0x0B
      - STALLS
      - read
@@ -311,16 +311,20 @@ If the core is in reset, the write is acknowledged at once with CORE_RESET set, 
 Counters
 --------
 
-============ ==========================================================================================
-Counter      Increment
-============ ==========================================================================================
-ROWS         rows of each bitmap beat consumed, counting only rows below R, so a chunk adds R
-VALUES       ``val_count`` of each accepted beat
-RETRIES      pending lanes not served, summed over the arbitration cycles
-STALLS       1 for each cycle with ``val_valid`` high and ``val_ready`` low
-CHUNKS       1 for each accepted beat with ``val_last`` 1
-LOADS        1 for each accepted dictionary load
-============ ==========================================================================================
+================================ ==========================================================================================
+Counter                          Increment
+================================ ==========================================================================================
+ROWS                             rows of each bitmap beat consumed, counting only rows below R, so a chunk adds R
+VALUES                           ``val_count`` of each accepted beat
+RETRIES in ``dgu``, ``dgu_eco``  pending lanes not served, summed over the arbitration cycles
+RETRIES in ``dgu_meco``          1 for each arbitration cycle in which at least one pending lane is not served
+STALLS                           1 for each cycle with ``val_valid`` high and ``val_ready`` low
+CHUNKS                           1 for each accepted beat with ``val_last`` 1
+LOADS                            1 for each accepted dictionary load
+================================ ==========================================================================================
+
+A group whose eight lanes read eight addresses of one bank with no mirror, for example, is served in eight cycles and adds 28 to RETRIES in ``dgu`` and 7 in ``dgu_meco``.
+The revisions differ only in RETRIES, and they are listed under Revisions in *Biak-DGU specification*.
 
 Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` only.
 A counter read asks the core for a snapshot of that counter, and the core copies it into a snapshot register that ``rst_n`` does not clear.

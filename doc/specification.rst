@@ -485,3 +485,25 @@ It includes the ECO targets in ``signoff/dgu_eco.limits.toml`` ahead of the lock
 
 The margins kept in the base cover the ECO.
 The ``sel_`` and ``val_`` paths lose 100 ps and keep at least 30 ps, and the ``dict_`` paths keep their 150 ps for the longer route from the south-west.
+
+Revisions
+=========
+
+Three configurations are built from one checkout, and each has its own sign-off configuration in ``signoff/``.
+
+============= ============================================== ============================================================ ====================================
+Configuration Database                                       RETRIES                                                      ``sel_``, ``dict_``, ``val_`` budgets
+============= ============================================== ============================================================ ====================================
+``dgu``       base, ``build/dgu``                            pending lanes not served, summed over arbitration cycles     550, 450, 400 ps
+``dgu_eco``   I/O ECO on the base, ``build/dgu-eco``         pending lanes not served, summed over arbitration cycles     650, 450, 500 ps
+``dgu_meco``  metal-only change on the final database of     arbitration cycles with at least one pending lane not served 650, 450, 500 ps
+              ``dgu_eco``, ``build/dgu-meco``
+============= ============================================== ============================================================ ====================================
+
+The I/O ECO revision keeps the frozen RTL and is equivalent to it.
+The new RETRIES function is a third revision, and ``rtl/``, ``model/`` and ``tb/`` stay the sources that the base and the I/O ECO are built and checked from.
+The change to the RTL and the reference model is the patch ``eco/retries_conflict_cycles.patch``, which make applies to a copy of the three folders in ``build/dgu-meco/src`` (``make meco-src``).
+A patch that no longer applies stops the build.
+The testbench is copied unchanged, because its conflicts and core reset tests already compare RETRIES exactly with the model.
+``eco/dgu_meco.json`` names the patched copy, and the synthesis of the patched RTL (``make meco-synth``) is the netlist that ``signoff/dgu_meco.toml`` compares the revision with.
+In that synthesis the upper three bits of ``ev_retries`` and of the counter block's RETRIES event register are constant 0 and are removed, and every other register is kept.
