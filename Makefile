@@ -18,7 +18,7 @@ check_log = ! grep -HE '$(UNMATCHED)' $(1)
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth floorplan place cts route final bench model ci ci-flow check-setup-bad early early-synth check-floorplan signoff signoff-base signoff-eco clean FORCE
+.PHONY: all synth floorplan place cts route final bench model ci ci-flow check-setup-bad early early-synth check-floorplan signoff signoff-base signoff-eco signoff-meco checks-base checks-eco checks-meco stage-times clean FORCE
 
 all: final
 
@@ -37,7 +37,9 @@ synth_inputs = $(RTL) flow/synth.tcl
 synth_settings = abc delay $(ABC_DELAY_PS) ps, $(shell yosys -V)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.md5
-	yosys -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f "1_synth %e s %M kB" -o $(BUILD)/logs/1_synth.time \
+	    yosys -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
 	grep -A3 'Chip area for module' $(BUILD)/1_synth.stat.rpt
 
 synth: $(BUILD)/1_synth.v
@@ -108,15 +110,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The base is signed off first, and the ECO revision is built on its database afterwards.
-# The view checks come after .WAIT, so that make -j starts them only once the views are written.
-signoff: signoff-base signoff-eco
+# Each sign-off run starts as soon as its database and GDS are written, and the project's own
+# checks of that configuration run beside it, so that make -j3 keeps the ECO flows going while
+# the base is judged. The view checks come after .WAIT, so that they start once the views are
+# written. Each run's wall time goes to build/logs.
+SIGNOFF_TIME = @mkdir -p build/logs && /usr/bin/time -f "$(1) %e s %M kB" -o build/logs/$(1).time
+signoff: signoff-base signoff-eco signoff-meco checks-base checks-eco checks-meco
 
-signoff-base: final check-floorplan check-clock check-vt check-scan check-x views .WAIT check-views
-	$(SIGNOFF) $(SIGNOFF_FLAGS)
+signoff-base: final
+	$(call SIGNOFF_TIME,signoff_dgu) $(SIGNOFF) $(SIGNOFF_FLAGS)
 
-signoff-eco: signoff-base eco check-eco eco-views .WAIT check-eco-views
-	signoff run signoff/dgu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-eco: eco
+	$(call SIGNOFF_TIME,signoff_dgu_eco) signoff run signoff/dgu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-meco: meco
+	$(call SIGNOFF_TIME,signoff_dgu_meco) signoff run signoff/dgu_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+checks-base: check-floorplan check-clock check-vt check-scan check-x views .WAIT check-views
+checks-eco: check-eco eco-views .WAIT check-eco-views
+checks-meco: check-meco meco-views .WAIT check-meco-views
+
+# wall time and peak memory of each stage of the last build
+stage-times:
+	@cat $(wildcard $(BUILD)/logs/*.time $(ECO_DIR)/logs/*.time $(MECO_DIR)/logs/*.time $(MECO_DIR)/synth/*.time build/logs/*.time) /dev/null
 
 # models
 ifneq ($(wildcard model/murphi/model.mk),)

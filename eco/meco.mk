@@ -39,7 +39,8 @@ $(MECO_SYNTH_DIR)/synth.md5: $(MECO_DIR)/src/patch.log flow/synth.tcl FORCE
 
 $(MECO_SYNTH_DIR)/1_synth.v: $(MECO_SYNTH_DIR)/synth.md5
 	@echo "meco synth: flow/synth.tcl on $(MECO_DIR)/src/rtl"
-	@BUILD_DIR=$(MECO_SYNTH_DIR) RTL_FILES="$(MECO_RTL)" yosys -c flow/synth.tcl > $(MECO_SYNTH_DIR)/1_synth.log 2>&1 \
+	@BUILD_DIR=$(MECO_SYNTH_DIR) RTL_FILES="$(MECO_RTL)" /usr/bin/time -f "meco_synth %e s %M kB" -o $(MECO_SYNTH_DIR)/1_synth.time \
+	    yosys -c flow/synth.tcl > $(MECO_SYNTH_DIR)/1_synth.log 2>&1 \
 	    || { tail -20 $(MECO_SYNTH_DIR)/1_synth.log; exit 1; }
 	@grep -A3 'Chip area for module' $(MECO_SYNTH_DIR)/1_synth.stat.rpt
 
