@@ -90,14 +90,98 @@ close $copy
 read_sdc $copy_path
 
 # timing model, and the abstract from the functional session at SS
-if {$mode eq "func"} {
-    write_timing_model -library_name dgu_$name $view_dir/dgu_$name.lib
-} else {
-    write_timing_model -library_name dgu_${mode}_$name $view_dir/dgu_${mode}_$name.lib
-}
+set library [expr {$mode eq "func" ? "dgu_$name" : "dgu_${mode}_$name"}]
+write_timing_model -library_name $library $view_dir/$library.lib
 if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/dgu.lef
 }
+
+# early clock-to-output delays
+# write_timing_model takes every clock-to-output table from the late analysis, which makes hold
+# at the chip optimistic. The early model is a copy in which each of those tables is moved by the
+# early minus the late arrival at its port, as found here without drivers, loads or derates.
+sta::find_timing_cmd 0
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set shifts [dict create]
+foreach port [all_outputs] {
+    set port_name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+        set arrivals {}
+        foreach side {min max} {
+            set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+            if {$path eq "NULL"} continue
+            set start [get_full_name [lindex [$path pins] end]]
+            if {$start ni $clock_ports} {
+                error "$port_name is reached from $start, which the early model does not cover"
+            }
+            lappend arrivals [sta::time_sta_ui [$path arrival]]
+        }
+        if {[llength $arrivals] == 2} {
+            dict set shifts $port_name $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+        } elseif {[llength $arrivals] == 1} {
+            error "$port_name has only one of the early and late $edge arrivals"
+        }
+    }
+}
+
+# The copy is edited as text, which relies on write_timing_model putting one table on a line.
+set file [open $view_dir/$library.lib]
+set late [split [read $file] "\n"]
+close $file
+set early {}
+set pin ""
+set type ""
+set table ""
+set moved [dict create]
+foreach line $late {
+    if {[regexp {^library \((\S+)\) \{$} $line -> library_name]} {
+        if {$library_name ne $library} {
+            error "$view_dir/$library.lib names the library $library_name"
+        }
+        set line "library (${library}_early) \{"
+    } elseif {[regexp {^\s*pin\("(\S+)"\) \{$} $line -> pin]} {
+        set type ""
+        set table ""
+    } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
+        set type ""
+    } elseif {[regexp {^\s*timing_type : (\S+);$} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|\S+_transition|\S+_constraint)\(\S+\) \{$} $line -> table]} {
+    } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]
+              && $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
+        set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        if {![dict exists $shifts $pin $edge]} {
+            error "no early arrival for the $edge clock-to-output table of $pin"
+        }
+        set shift [dict get $shifts $pin $edge]
+        set numbers {}
+        foreach value [split $values ","] {
+            lappend numbers [format %.5f [expr {[string trim $value] + $shift}]]
+        }
+        set line "$head[join $numbers ,]$tail"
+        dict lappend moved $pin $edge
+    }
+    lappend early $line
+}
+if {![string match "library (${library}_early)*" [lindex $early 0]]} {
+    error "$view_dir/$library.lib does not begin with its library name"
+}
+dict for {port_name edges} $shifts {
+    set tables [expr {[dict exists $moved $port_name] ? [dict get $moved $port_name] : {}}]
+    if {[lsort $tables] ne [lsort [dict keys $edges]]} {
+        error "$port_name: clock-to-output tables moved for {$tables}, early arrivals for {[dict keys $edges]}"
+    }
+}
+set largest [lindex [lsort -real [concat {*}[lmap edges [dict values $shifts] {dict values $edges}]]] 0]
+puts [format {%s: clock-to-output of %d outputs moved, by down to %.2f ps} ${library}_early [dict size $moved] $largest]
+set file [open $view_dir/${library}_early.lib w]
+puts -nonewline $file [join $early "\n"]
+close $file
 
 # The drivers, loads and derates are set again for the hand-off constraints. A driver takes precedence
 # over the input transition, which is left out of the written SDC.
