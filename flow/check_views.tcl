@@ -6,6 +6,7 @@ set mode $::env(CHECK_MODE)
 set session $::env(CHECK_SESSION)
 set name [string tolower $corner]
 set model_path [expr {$mode eq "func" ? "$view_dir/dgu_$name.lib" : "$view_dir/dgu_${mode}_$name.lib"}]
+set early_path [expr {[info exists ::env(CHECK_EARLY_MODEL)] ? $::env(CHECK_EARLY_MODEL) : "[file rootname $model_path]_early.lib"}]
 set handoff_path [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$view_dir/dgu_${mode}_$name.sdc"}]
 set compare_path $work_dir/compare_${mode}_$name.sdc
 source $platform_dir/liberty_suppressions.tcl
@@ -13,7 +14,7 @@ file mkdir $work_dir
 
 # The netlist session runs first and writes the constraints that both sessions read.
 if {$session eq "model"} {
-    set inputs [list $view_dir/dgu.lef $model_path $compare_path]
+    set inputs [list $view_dir/dgu.lef $model_path $early_path $compare_path]
 } else {
     set inputs [list $view_dir/dgu.v $view_dir/dgu.spef $handoff_path]
 }
@@ -38,9 +39,11 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 
 if {$session eq "model"} {
-    # The block is one instance of its abstract and timing model in a top of the same ports.
+    # The block is one instance of its abstract in a top of the same ports, timed as the chip
+    # times it, with the late model for setup and the early model for hold.
     read_lef $view_dir/dgu.lef
-    read_liberty $model_path
+    read_liberty -max $model_path
+    read_liberty -min $early_path
     set widths [dict create]
     set directions [dict create]
     foreach mterm [[[ord::get_db] findMaster dgu] getMTerms] {
@@ -208,13 +211,8 @@ while {[gets $file line] >= 0} {
 close $file
 
 # tolerances on the netlist slack minus the model slack, in ps
-# Setup, and hold at the inputs, differ by at most 1.2 ps on either revision, through the
-# lumped port loads and table interpolation of the model. The tolerance is 3 ps.
-# Hold at an output is optimistic on the model, because its clock-to-output tables come from
-# the late analysis. That tolerance is the worst seen on either revision, 19.9 ps at SS and
-# 11.9 ps at FF, plus 2 ps, and it is the hold margin that the chip must add at the outputs
-# when it times with the model.
-set tolerances [dict create input {setup 3 hold 3} output [list setup 3 hold [dict get {SS 22 FF 14} $corner]]]
+# The models differ from the netlist through their lumped port loads and table interpolation.
+set tolerances [dict create input {setup 3 hold 3} output {setup 3 hold 3}]
 
 # Every port must be timed for setup in both sessions, and every output for hold. An input
 # may lack hold in both, where an exception removes it.
@@ -271,11 +269,6 @@ foreach direction {input output} {
         puts [format "%s %s %s %s: %+.2f ps (%s) to %+.2f ps (%s), tolerance %g ps" \
             $mode $corner $direction $check $low $low_port $high $high_port $tolerance]
     }
-}
-if {[dict exists $ranges "output hold"]} {
-    lassign [dict get $ranges "output hold"] low low_port
-    puts [format "%s %s: output hold on the model is optimistic by up to %.2f ps (%s), hold margin %g ps" \
-        $mode $corner [expr {max(0.0, -$low)}] $low_port [dict get $tolerances output hold]]
 }
 foreach failure [lrange $failures 0 19] {
     puts $failure

@@ -126,10 +126,12 @@ views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(PNR_FLOW)/views.tcl
 	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/dgu.v
 	cp $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/dgu.spef
 
-# Port timing of the Liberty model in a one-instance top against the netlist with its SPEF,
-# under the same hand-off SDC. The netlist session runs first, because it writes the copy of
-# the SDC that both sessions read. The views are prerequisites but are not rebuilt here.
+# Port timing of the Liberty models in a one-instance top, the late model for setup and the
+# early one for hold, against the netlist with its SPEF under the same hand-off SDC. The netlist
+# session runs first, because it writes the copy of the SDC that both sessions read. The views
+# are prerequisites but are not rebuilt here.
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,dgu.lef dgu.v dgu.spef dgu_ss.lib dgu_ff.lib dgu_shift_ss.lib dgu_shift_ff.lib \
+    dgu_ss_early.lib dgu_ff_early.lib dgu_shift_ss_early.lib dgu_shift_ff_early.lib \
     dgu_func_ss.sdc dgu_func_ff.sdc dgu_shift_ss.sdc dgu_shift_ff.sdc)
 check-views: $(VIEW_FILES)
 	@mkdir -p $(VIEW_CHECK_DIR)
@@ -150,8 +152,10 @@ check-views: $(VIEW_FILES)
 	done; \
 	[ $$failed -eq 0 ]
 
-# The check must reject a functional SDC in which sel_valid has lost its input delay.
+# The check must reject a functional SDC in which sel_valid has lost its input delay, and the
+# late model at SS offered as the early one.
 BAD_VIEW_DIR := $(VIEW_CHECK_DIR)/bad
+BAD_EARLY_DIR := $(VIEW_CHECK_DIR)/bad-early
 check-views-bad: $(VIEW_FILES)
 	@mkdir -p $(BAD_VIEW_DIR)
 	grep -v 'set_input_delay .*get_ports {sel_valid}' $(VIEW_DIR)/dgu_func_ss.sdc > $(BAD_VIEW_DIR)/dgu_func_ss.sdc
@@ -168,4 +172,19 @@ check-views-bad: $(VIEW_FILES)
 	    echo "the view check rejected the missing input delay, as it must"; \
 	else \
 	    tail -5 $(BAD_VIEW_DIR)/model.log; echo "the view check failed for another reason"; exit 1; \
+	fi
+	@mkdir -p $(BAD_EARLY_DIR)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CHECK_DIR=$(BAD_EARLY_DIR) CHECK_CORNER=SS CHECK_MODE=func CHECK_SESSION=netlist \
+	    $(OPENROAD) -no_init -exit $(PNR_FLOW)/check_views.tcl > $(BAD_EARLY_DIR)/netlist.log 2>&1
+	@if VIEW_DIR=$(VIEW_DIR) VIEW_CHECK_DIR=$(BAD_EARLY_DIR) CHECK_CORNER=SS CHECK_MODE=func CHECK_SESSION=model \
+	        CHECK_REFERENCE=$(BAD_EARLY_DIR)/netlist_func_ss.txt CHECK_EARLY_MODEL=$(VIEW_DIR)/dgu_ss.lib \
+	        $(OPENROAD) -no_init -exit $(PNR_FLOW)/check_views.tcl > $(BAD_EARLY_DIR)/model.log 2>&1; then \
+	    echo "the view check passed the late model as the early one"; exit 1; \
+	elif grep -q '^dict_ready: hold slack' $(BAD_EARLY_DIR)/model.log \
+	        && grep -q '^FAIL: func SS, failures' $(BAD_EARLY_DIR)/model.log \
+	        && ! grep -q 'setup slack .* on the model$$' $(BAD_EARLY_DIR)/model.log; then \
+	    grep -E '^(func SS output hold|dict_ready|FAIL)' $(BAD_EARLY_DIR)/model.log; \
+	    echo "the view check rejected the late model as the early one, as it must"; \
+	else \
+	    tail -5 $(BAD_EARLY_DIR)/model.log; echo "the view check failed for another reason"; exit 1; \
 	fi
