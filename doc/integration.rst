@@ -19,18 +19,20 @@ Views
 ``build/views``, and ``make eco-views`` writes those of the ECO revision to ``build/views-eco``.
 The ECO folder also holds ``ECO_README.txt`` and the ECO scripts.
 
-=========== ============================================ =====================================================
-View        File                                         Note
-=========== ============================================ =====================================================
-layout      ``dgu.gds``                                  streamed from the final DEF with the kit cell layouts
-abstract    ``dgu.lef``                                  signal pins on M4 to M7, supply pins on M9
-netlist     ``dgu.v``                                    after scan stitching and repair
-parasitics  ``dgu.spef``                                 extracted from the final layout
-timing      ``dgu_ss.lib``, ``dgu_ff.lib``               functional mode
-timing      ``dgu_shift_ss.lib``, ``dgu_shift_ff.lib``   scan shift mode
-constraints ``dgu_func_ss.sdc``, ``dgu_func_ff.sdc``     functional mode
-constraints ``dgu_shift_ss.sdc``, ``dgu_shift_ff.sdc``   scan shift mode
-=========== ============================================ =====================================================
+=========== ====================================================== =====================================================
+View        File                                                   Note
+=========== ====================================================== =====================================================
+layout      ``dgu.gds``                                            streamed from the final DEF with the kit cell layouts
+abstract    ``dgu.lef``                                            signal pins on M4 to M7, supply pins on M9
+netlist     ``dgu.v``                                              after scan stitching and repair
+parasitics  ``dgu.spef``                                           extracted from the final layout
+timing      ``dgu_ss.lib``, ``dgu_ff.lib``                         functional mode, late model (setup)
+timing      ``dgu_ss_early.lib``, ``dgu_ff_early.lib``             functional mode, early model (hold)
+timing      ``dgu_shift_ss.lib``, ``dgu_shift_ff.lib``             scan shift mode, late model (setup)
+timing      ``dgu_shift_ss_early.lib``, ``dgu_shift_ff_early.lib`` scan shift mode, early model (hold)
+constraints ``dgu_func_ss.sdc``, ``dgu_func_ff.sdc``               functional mode
+constraints ``dgu_shift_ss.sdc``, ``dgu_shift_ff.sdc``             scan shift mode
+=========== ====================================================== =====================================================
 
 The kit has no layout for ``fakeram_256x64``, so the GDS holds it as an empty cell. DRC and LVS
 at chip level must either merge an SRAM layout or treat the cell as a black box.
@@ -50,12 +52,29 @@ its own revision and corner.
 Timing models
 -------------
 
-Each model is written by ``write_timing_model`` in an OpenROAD session of its own mode and
-corner, because a session with both corners loaded gives the fast model the slow
-clock-to-output delays. The model carries no OCV, and the chip must apply its own derates to
-it. Drivers and loads are left out while it is written, because the tool would count them into
-its arcs. The clock-tree, setup and hold arcs are scalars, so each input is characterized at the
-transition that the SDC's ``BUFx4_ASAP7_75t_L`` driver produces at that port:
+Each mode and corner has a late and an early model of the cell ``dgu``, with the same pins and
+arcs. Setup is timed with the late model and hold with the early one, which are read as the
+late and early library of one corner (``read_liberty -max`` and ``read_liberty -min`` in
+OpenSTA). Timed in this way, the models agree with the netlist and its SPEF within 3 ps at every
+port, and no hold margin is needed at the outputs.
+
+Both models of a mode and corner are written in an OpenROAD session of their own, because a
+session with both corners loaded gives the fast model the slow clock-to-output delays. The late
+model is the output of ``write_timing_model`` and is the same as in release 1.0. That command
+takes every clock-to-output table from the late analysis, in which an output is reached by its
+slowest path on the latest clock, so the late model alone is optimistic for hold at the outputs
+(by up to 19.9 ps at SS and 11.9 ps at FF on the base) and must not be used for hold. The early
+model is a copy of the late one in which each clock-to-output table is moved by the early minus
+the late arrival at its port, found in the same session. The largest move is at ``dict_ready``,
+by −20.9 ps at SS and −13.0 ps at FF on the base, and by −19.8 ps and −11.5 ps on the ECO
+revision. The move is the same at every load of a table, so the load dependence of the early
+tables is that of the late analysis. Every other arc is the same in both models, and the hold
+and minimum clock-tree arcs already come from the early analysis.
+
+The models carry no OCV, and the chip must apply its own derates to them. Drivers and loads are
+left out while the models are written, because the tool would count them into their arcs. The
+clock-tree, setup and hold arcs are scalars, so each input is characterized at the transition
+that the SDC's ``BUFx4_ASAP7_75t_L`` driver produces at that port:
 
 =========== =================== ===================
 Clock pin   SS, rise and fall   FF, rise and fall
@@ -71,60 +90,47 @@ contain that wire. With the SDC's driver, the clock of the model therefore arriv
 on the netlist with its SPEF, by about 8 ps at SS and 6 ps at FF at ``clk``, and by about 3 ps
 and 2 ps at ``reg_clk``.
 
-The early clock-to-output delays of the model are longer than those of the netlist's early
-analysis, so a hold check at an output is optimistic on the model. The likely cause is that the
-model keeps one table from the late analysis, while the early analysis of the netlist uses the
-smaller minimum pin capacitances of the ASAP7 libraries, which was not confirmed. When the chip times output hold with the model, it
-must add a hold margin of 22 ps at SS and 14 ps at FF at every output of the block. Output hold
-can instead be timed on the netlist with its SPEF, which needs no margin.
-
 View check
 ----------
 
-``make check-views`` and ``make check-eco-views`` time each model as the one instance of a
-top with the same ports, and the netlist with its SPEF, under the same hand-off SDC. Both
-sessions remove the derates, and the data ports keep their drivers. The clock ports are
-timed without their drivers, at the transitions of the table above (``set_input_transition``),
-to avoid the lumped load described above. The driver lines are deleted from the copy of the
-SDC that both sessions read, because in OpenSTA a driver takes precedence over an input
-transition. The netlist session writes that copy and runs first.
+``make check-views`` and ``make check-eco-views`` time the models of each mode and corner as
+the one instance of a top with the same ports, with the late model for setup and the early
+model for hold, and the netlist with its SPEF, under the same hand-off SDC. Both sessions
+remove the derates, and the data ports keep their drivers. The clock ports are timed without
+their drivers, at the transitions of the table above (``set_input_transition``), to avoid the
+lumped load described above. The driver lines are deleted from the copy of the SDC that both
+sessions read, because in OpenSTA a driver takes precedence over an input transition. The
+netlist session writes that copy and runs first.
 
-The netlist slack minus the model slack is compared at every port for setup and hold. It must
-stay within the tolerance of its class:
+The netlist slack minus the model slack is compared at every port for setup and hold, and it
+must stay within 3 ps. The difference comes from the lumped port loads and the table
+interpolation of the models, and at most 1.2 ps has been measured. Every port must have a setup
+slack in both sessions and every output a hold slack, and a missing or unreadable figure fails
+the check. An input can lack hold in both sessions where an exception removes it. The resets,
+and ``scan_en`` in shift mode, are listed but not compared, because their ``set_max_delay
+-ignore_clock_latency`` can't remove the clock latency that the model folds into its check
+arcs. ``make check-views-bad`` deletes the input delay of ``sel_valid`` from
+``dgu_func_ss.sdc`` and must see the check fail on that port. It then offers the late SS model
+as the early one and must see the check fail on output hold, at ``dict_ready`` among other
+outputs.
 
-============ ======================== =======================================================================
-Class        Tolerance                Reason
-============ ======================== =======================================================================
-input setup  3 ps                     at most 1.2 ps measured
-input hold   3 ps                     as input setup
-output setup 3 ps                     as input setup
-output hold  22 ps at SS, 14 ps at FF optimism of the model, worst measured on either revision plus 2 ps
-============ ======================== =======================================================================
+The last check gave the following ranges of the difference in the functional mode, in ps, and
+the shift mode gave the same ranges within 0.01 ps. The base was checked on the database of
+signoff-4 and the ECO revision on that of eco-6, which are the databases of release 1.0 (run
+views-hold).
 
-The check prints how far the model is optimistic for output hold, next to the hold margin
-above. Every port must have a setup slack in both sessions and every output a hold slack, and
-a missing or unreadable figure fails the check. An input can lack hold in both sessions where
-an exception removes it. The resets, and ``scan_en`` in shift mode, are listed but not
-compared, because their ``set_max_delay -ignore_clock_latency`` can't remove the clock latency
-that the model folds into its check arcs. ``make check-views-bad`` deletes the input delay of
-``sel_valid`` from ``dgu_func_ss.sdc`` and must see the check fail on that port.
-
-The last check gave the following ranges of the difference, in ps. The base was checked on the
-database of signoff-4, and the ECO revision on the database of eco-6. Both modes gave the same
-ranges.
-
-======== ====== ============= ============== ============== ===============
+======== ====== ============= ============== ============== ============
 Revision Corner Input setup   Input hold     Output setup   Output hold
-======== ====== ============= ============== ============== ===============
-base     SS     0.00 to 0.50  −0.85 to −0.27 −1.12 to −0.16 −19.87 to −8.21
-base     FF     −0.04 to 0.41 −0.57 to −0.05 −0.98 to −0.15 −11.88 to −3.76
-ECO      SS     0.01 to 0.61  −1.00 to −0.23 −1.12 to −0.16 −19.04 to −8.21
-ECO      FF     0.00 to 0.62  −0.72 to −0.11 −0.99 to −0.15 −10.41 to −3.76
-======== ====== ============= ============== ============== ===============
+======== ====== ============= ============== ============== ============
+base     SS     0.00 to 0.50  −0.85 to −0.27 −1.12 to −0.16 0.15 to 1.04
+base     FF     −0.04 to 0.41 −0.57 to −0.05 −0.98 to −0.15 0.14 to 1.05
+ECO      SS     0.01 to 0.61  −1.00 to −0.23 −1.12 to −0.16 0.14 to 1.03
+ECO      FF     0.01 to 0.62  −0.72 to −0.11 −0.98 to −0.15 0.14 to 1.05
+======== ====== ============= ============== ============== ============
 
-The largest output hold difference is at ``dict_ready`` in every case. With the drivers kept on the clock
-ports, the base at SS gave differences of up to 8.6 ps for setup and input hold, and down to
-−28.5 ps for output hold.
+Output hold is slightly pessimistic on the early model at every output. In release 1.0, with
+the drivers kept on the clock ports, the base at SS gave differences of up to 8.6 ps for setup
+and input hold, and down to −28.5 ps for output hold on the late model.
 
 Outline and layers
 ==================
