@@ -46,6 +46,8 @@ release-1     3abc4cb  final      +10.1    0        +11.0    0        0      7,2
 release-1     3abc4cb  final      +6.5     0        +11.3    0        0      7,250     `release-1.rst <release-1.rst>`_
 drc-seeds     3abc4cb  DRC        n/a      n/a      n/a      n/a      0      n/a       `drc-seeds.rst <drc-seeds.rst>`_
 drc-seeds     3abc4cb  ECO DRC    n/a      n/a      n/a      n/a      0      n/a       `drc-seeds.rst <drc-seeds.rst>`_
+views-hold    3abc4cb  views      n/a      n/a      n/a      n/a      n/a    n/a       `views-hold.rst <views-hold.rst>`_
+views-hold    3abc4cb  ECO views  n/a      n/a      n/a      n/a      n/a    n/a       `views-hold.rst <views-hold.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -59,4 +61,5 @@ counts the checker's markers between an ECO net and another net after the last r
 cts-hold row is a probe outside the build, with a second hold repair call on a copy of the
 clock tree stage, and its hold figure is after detailed placement. The drc-seeds rows are
 sign-off's drc check alone on the release-1 databases, with seven further draws of windows
-for each revision.
+for each revision. The views-hold rows write and check the hand-off views of the release-1
+databases, with an early timing model for hold.
