@@ -63,10 +63,6 @@ planned size.
 
 ## Open items
 
-- The Liberty models are optimistic on output hold by up to 19.9 ps at SS and 11.9 ps at
-  FF, because they hold one clock-to-output table from the late analysis. The integration
-  notes give the chip team a hold margin of 22 ps (SS) and 14 ps (FF) on outputs, or
-  ask it to time output hold on the netlist and SPEF.
 - The hold repair after the clock tree stops at -23.3 ps on mirror 1's address pins
   (RSZ-0064). The cause is the repairer's count of inserted buffers, which falls back to
   zero whenever it undoes a buffer on the `scan_en` input buffer, whose shift path is the
@@ -137,7 +133,7 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make model` | the Murphi models (outside CI); `make model-three-lanes` checks them at three lanes, in hours |
 | `make signoff` | every stage to GDS for both revisions, the hand-off views, the project's own checks and the whole sign-off run of each revision (`make signoff-base` for the base alone) |
-| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty models and stand-alone SDC for each mode and corner, netlist, SPEF) in `build/views`, and the check of the Liberty models against the netlist and SPEF |
+| `make views`, `make check-views` | the hand-off views (GDS, LEF, late and early Liberty models and stand-alone SDC for each mode and corner, netlist, SPEF) in `build/views`, and the check of the Liberty models against the netlist and SPEF |
 | `make eco`, `make eco-views`, `make check-eco-views` | the ECO revision on the routed base (`flow/eco.tcl`, then `flow/eco_route.tcl` and `flow/eco_check.tcl` for each round, `flow/eco_fill.tcl`, `flow/eco_final.tcl`) in `build/dgu-eco`, its hand-off views with the ECO scripts in `build/views-eco`, and their check |
 | `make check-eco` | the clock arrival of every flop and SRAM clock pin against the base at SS and FF, the clock net capacitance against the base, and the skew, SLVT and scan checks on the ECO database |
 | `make compare-builds REFERENCE_DIGESTS=runs/release-1.md5` | compares this build's databases, DEF, netlists, SPEF, GDS and views with release 1.0, file by file (`REFERENCE_BUILD=` another build folder instead); `make build-digests` writes the digest list of a build, and `make compare-builds-bad` shows that the comparison rejects wrong files |
