@@ -4,7 +4,7 @@ MECO_PATCH := eco/retries_conflict_cycles.patch
 MECO_CONFIG := signoff/dgu_meco.toml
 MECO_SOURCES = $(shell find rtl model tb -type f | LC_ALL=C sort)
 
-.PHONY: meco-src meco-synth meco-bench
+.PHONY: meco-src meco-synth meco-bench meco-bench-ci
 
 # patched copy of the sources
 # The copy is remade only when the digest of the sources and the patch changes. The patch is
@@ -49,3 +49,7 @@ meco-synth: $(MECO_SYNTH_DIR)/1_synth.v
 # bench, mutants and coverage on the patched sources
 meco-bench: $(MECO_DIR)/src/patch.log
 	signoff run $(MECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff-meco-bench
+
+# the patched bench on the patched RTL, for CI
+meco-bench-ci: $(MECO_DIR)/src/patch.log
+	signoff run $(MECO_CONFIG) -j 2 --only lock,design,bench --out build/signoff-meco-bench-ci
