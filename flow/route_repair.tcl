@@ -17,8 +17,30 @@ report_corner_timing "routed" $summary
 # A cell swapped for its SLVT twin keeps its outline and pins, so the routed wires stand and
 # no cell moves. Only the swap is allowed here, because anything that moves a cell would need
 # a new detailed route.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
+# The repairer's own threshold swap stopped with signal 11 in the global router's callback on
+# swapMaster, so the swaps are made here with replace_cell. Each round swaps every LVT cell
+# but flops and clock gates on the paths with less than 5 ps of setup slack at SS.
+set swapped_total 0
+for {set round 1} {$round <= 10} {incr round} {
+    set swap_cells [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow \
+            -group_path_count 200 -endpoint_path_count 5 -slack_max 5] {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name [$pin instance]]
+            if {$name eq ""} continue
+            set cell [get_property [get_cells $name] ref_name]
+            if {[string match SDF* $cell] || [string match ICG* $cell] || ![string match *_ASAP7_75t_L $cell]} continue
+            dict set swap_cells $name $cell
+        }
+    }
+    if {[dict size $swap_cells] == 0} break
+    dict for {name cell} $swap_cells {
+        replace_cell [get_cells $name] [regsub {_L$} $cell {_SL}]
+    }
+    incr swapped_total [dict size $swap_cells]
+    puts "threshold swap round $round: [dict size $swap_cells] cells"
+}
+puts "cells swapped to SLVT for setup: $swapped_total"
 report_corner_timing "after threshold swaps" $summary
 
 # slew on routed wires
