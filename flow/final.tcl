@@ -1,4 +1,4 @@
-set checkpoint 5_2_repair
+set checkpoint 5_3_eco
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing_report.tcl
 set ::clock_tree_built 1
@@ -16,7 +16,20 @@ foreach vt $::env(PNR_VTS) {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
+
+# global_connect passes over dont_touch cells, so the spare gates' own flag is lifted while
+# the supplies are connected.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the router's patches.

@@ -140,6 +140,8 @@ proc place_group {insts x y} {
     }
 }
 
+set spare_insts {}
+set spare_nets {}
 set map [open $build_dir/spares.txt w]
 puts $map "# group kind x_um y_um clock cells"
 set index 0
@@ -170,14 +172,8 @@ foreach site $sites {
         lappend insts $inst
     }
 
-    # Gates and ties are kept from repair and resizing. Flops stay free for the tree builder,
-    # which stops on a dont_touch sink.
-    foreach inst $insts {
-        if {![[$inst getMaster] isSequential]} {
-            $inst setDoNotTouch 1
-        }
-    }
-    $low_net setDoNotTouch 1
+    lappend spare_insts {*}$insts
+    lappend spare_nets $low_net
 
     place_group $insts $x $y
     puts $map [format "%s %s %.2f %.2f %s %d" $prefix $kind [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $domain [llength $insts]]
@@ -186,6 +182,17 @@ foreach site $sites {
 }
 close $map
 
+# Gates and ties are kept from repair and resizing, and only after their supplies are
+# connected, since global_connect passes over dont_touch cells. Flops stay free for the tree
+# builder, which stops on a dont_touch sink.
 global_connect
+foreach inst $spare_insts {
+    if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net $spare_nets {
+    $net setDoNotTouch 1
+}
 puts "spare groups $index, spare cells $cells"
 write_db $build_dir/3_1_spares.odb
