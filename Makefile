@@ -48,6 +48,7 @@ ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk
 include tests/checks.mk
 include flow/eco.mk
+include flow/meco.mk
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
