@@ -161,3 +161,31 @@ check-meco: check-meco-arrival report-meco-clock-caps report-meco-changes
 	BUILD_DIR=$(MECO_DIR) CHECK_CORNER=FF $(OPENROAD) -no_init -exit $(PNR_FLOW)/report_clock.tcl
 	BUILD_DIR=$(MECO_DIR) $(OPENROAD) -no_init -exit $(PNR_FLOW)/report_vt.tcl
 	$(CHECK_MAKE) check-scan CHECKPOINT_DIR=$(MECO_DIR) CHECK_DIR=$(MECO_CHECK_DIR)/scan SCAN_REPORT=$(SCAN_REPORT)
+
+# hand-off views of the metal-only revision, with the patch and the scripts that make it
+MECO_VIEW_DIR ?= build/views-meco
+MECO_VIEW_CHECK_DIR ?= build/checks/views-meco
+.PHONY: meco-views check-meco-views
+meco-views: $(MECO_DIR)/6_final.odb $(MECO_DIR)/6_final.gds $(PNR_FLOW)/views.tcl $(PNR_FLOW)/meco_apply.txt
+	@mkdir -p $(MECO_VIEW_DIR)
+	@for mode in func shift; do \
+	    sdc=constraints/dgu_$$mode.sdc; \
+	    if [ $$mode = func ]; then sdc=$(MECO_SDC_FILE); fi; \
+	    for corner in SS FF; do \
+	        echo "meco-views: $$mode $$corner"; \
+	        BUILD_DIR=$(MECO_DIR) SDC_FILE=$$sdc VIEW_CHECKPOINT=6_final VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	            VIEW_DIR=$(MECO_VIEW_DIR) VIEW_WORK_DIR=$(MECO_DIR)/logs \
+	            $(OPENROAD) -no_init -exit $(PNR_FLOW)/views.tcl > $(MECO_DIR)/logs/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(MECO_DIR)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	cp $(MECO_DIR)/6_final.gds $(MECO_VIEW_DIR)/dgu.gds
+	cp $(MECO_DIR)/6_final.v $(MECO_VIEW_DIR)/dgu.v
+	cp $(MECO_DIR)/6_final.spef $(MECO_VIEW_DIR)/dgu.spef
+	cp $(PNR_FLOW)/meco_apply.txt $(MECO_VIEW_DIR)/ECO_README.txt
+	cp $(MECO_PATCH) $(MECO_VIEW_DIR)/
+	cp $(PNR_FLOW)/meco_patch.py $(PNR_FLOW)/meco_patch.tcl $(PNR_FLOW)/meco_common.tcl $(PNR_FLOW)/meco_route.tcl \
+	    $(PNR_FLOW)/meco_check.tcl $(PNR_FLOW)/meco_final.tcl $(MECO_VIEW_DIR)/
+
+check-meco-views: $(patsubst $(VIEW_DIR)/%,$(MECO_VIEW_DIR)/%,$(VIEW_FILES))
+	$(CHECK_MAKE) check-views VIEW_DIR=$(MECO_VIEW_DIR) VIEW_CHECK_DIR=$(MECO_VIEW_CHECK_DIR)
