@@ -50,6 +50,29 @@ if {$round == 1} {
             }
         }
     }
+
+    # A marker that the round before left in the same place is not cleared by routing the
+    # ECO net again, as happens at a pin, so the other net in it is routed again as well,
+    # unless it is a clock net.
+    if {$round > 2} {
+        set file [open $eco_dir/reports/eco_markers_[expr {$round - 2}].txt]
+        set before [split [string trim [read $file]] \n]
+        close $file
+        foreach marker $last {
+            if {$marker ni $before} continue
+            foreach name [lrange $marker 6 end] {
+                if {$name in $all_eco_nets} continue
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+                puts "round $round: $name routed again beside a repeated marker"
+                dict set marked $name 1
+                lappend all_eco_nets $name
+            }
+        }
+        set file [open $eco_dir/eco_nets.txt w]
+        puts $file [join [lsort $all_eco_nets] \n]
+        close $file
+    }
     foreach name [dict keys $marked] {
         set net [$block findNet $name]
         odb::dbWire_destroy [$net getWire]
