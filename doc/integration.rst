@@ -3,11 +3,13 @@ Biak-DGU integration
 ====================
 
 Biak-DGU is delivered as the hardened block ``dgu``, flat in ASAP7 with ten ``fakeram_256x64``
-SRAMs inside it, and the accelerator places 16 copies. The block comes in two revisions with
-the same logic, clock tree, macro placement and outline. The base revision has the dictionary
-load port on the north edge and is signed off (runs signoff-4 and signoff-5). The ECO revision
-moves that port to the south edge and tightens the bitmap and value budgets. It is built by
-scripts on the routed base and is signed off with its own configuration (run signoff-eco-3).
+SRAMs inside it, and the accelerator places 16 copies. Release 1.1 comes in three revisions
+with the same cells, clock tree, macro placement and outline. The base revision has the
+dictionary load port on the north edge. The I/O ECO revision moves that port to the south edge
+and tightens the bitmap and value budgets. It is built by scripts on the routed base and
+signed off with its own configuration. The metal-only revision changes the RETRIES counter of
+the I/O ECO revision in the wiring of V1 to M5 alone, and has the I/O ECO revision's pins and
+budgets. Release 1.0 (commit 3abc4cb) holds the first two revisions without spare cells.
 
 The ports, registers and outcomes are specified in *Biak-DGU interface*, and the design
 behind them in *Biak-DGU specification*.
@@ -268,6 +270,25 @@ Ports                          Pins  Layer                     x
 
 The west half of the north edge is empty in the ECO revision, and the register port keeps its
 place in the east half.
+
+Metal-only revision
+-------------------
+
+The metal-only revision has the pins, budgets, SDC and views of the I/O ECO revision. Its cells
+and their places are those of the I/O ECO revision, and its masks differ from them on V1 to M5
+only, so it can be taken in place of the I/O ECO revision without a change of base layers.
+``make meco-views`` writes its views to ``build/views-meco``, with the patch of RTL, model and
+testbench and the scripts that make it. The RETRIES counter of each revision is given in
+*Biak-DGU interface*.
+
+Spare cells
+-----------
+
+The base carries 42 groups of spare cells for later changes in metal (*Biak-DGU
+specification*, Spare cells). They stand in the netlists as instances named ``spare_NN_*``,
+with their inputs tied low and their outputs open. Their flops are on the scan chains and
+clocks of their domain, so the chain lengths in the netlist include them. A chip-level netlist
+check should treat them as unconnected logic.
 
 Port budgets
 ============
