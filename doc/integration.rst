@@ -391,14 +391,15 @@ Scan
 The block has full scan on 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, which shift while
 ``scan_en`` is high. Each flop except the four of the reset synchronizers is on a chain, and no
 chain crosses between the clock domains. The lengths are those of the chain report
-(``build/dgu/4_cts_scan_chains.txt``). ``make check-scan`` shifted all 16 chains through the
-netlist of the signoff-4 database and found the inversions listed.
+(``build/dgu/4_cts_scan_chains.txt``), with the 84 spare flops counted. ``make check-scan``
+shifted all 16 chains through the netlist of the signoff-6 database and found the inversions
+listed. Each flop inverts, so a chain of odd length inverts.
 
 ============ =========== ============================================ ====================
 Chains       Clock       Flops                                        Inverting
 ============ =========== ============================================ ====================
-0 to 14      ``clk``     416, or 417 on chains 2, 7 and 12            chains 2, 7 and 12
-15           ``reg_clk`` 194                                          no
+0 to 14      ``clk``     422 on even chains, 421 on odd chains        odd chains
+15           ``reg_clk`` 198                                          no
 ============ =========== ============================================ ====================
 
 Shift uses the ``shift`` mode, with ``scan_mode`` at 1 and both clocks at 100 MHz. Capture is

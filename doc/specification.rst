@@ -516,11 +516,12 @@ The script adds, resizes or moves data-path cells, at most 4% of the instances, 
 ``flow/eco.tcl`` places each ``dict_`` pin on the south edge with the x position, layer and size that it had on the north edge, so the bit order and pitch are those of the base.
 The port buffers between each pin and its register are moved to the mirror image of their base positions about the middle of the core, which puts them in the south channel under the new pin.
 Every other cell stays locked while the moved cells are legalized.
-The wires of the changed nets are removed, and global and detailed routing then run incrementally on the base routing.
-During detailed routing every clock net is held as a special net with the shapes of its base routing, because the router otherwise rips up and reroutes clock nets near its markers and moves the arrivals at their flops (run eco-1).
-Held shapes of the trunk nets on M4 and above are widened by the extra spacing of the tree's spacing rule, which the router applies to regular nets only.
-The clock routing is attached again unchanged after the route, and a last detailed route with every net regular mends the spacing to the clock wires that the router could not see while they were held.
+The wires of the changed nets are removed, and global routing then runs incrementally on the base routing.
 The detailed route runs in ``flow/eco_route.tcl``, in a session that reads the globally routed ECO as DEF, because the router crashed on the base database with held nets (run eco-2).
+Every net that the ECO did not change is held there as a special net with the shapes of its routing, because the router otherwise rips up and reroutes nets near its markers, clock nets among them, and moves the arrivals at their flops (run eco-1).
+The two tracks on either side of each clock segment are obstructed on its layer, so that no new wire adds coupling to a clock net.
+``flow/eco_check.tcl`` then runs the router's checker over the new wiring with every net regular, and the ECO nets in a marker with another net are routed again in the next round, around the marked spots.
+A marker that two rounds leave in the same place also routes the other net in it again, unless that is a clock net.
 ``make eco`` builds the revision in ``build/dgu-eco``, and ``make eco-views`` writes its hand-off views.
 The clock arrival of each flop must stay within 5 ps of the base at each corner, and a script of the project checks it.
 The ECO has its own configuration ``signoff/dgu_eco.toml``.
