@@ -63,7 +63,14 @@ if {$round == 1} {
             foreach name [lrange $marker 6 end] {
                 if {$name in $all_eco_nets} continue
                 set net [$block findNet $name]
-                if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+                }
+                if {$net eq "NULL"} {
+                    error "net $name of a repeated marker not found"
+                }
+                if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+                set name [$net getName]
                 puts "round $round: $name routed again beside a repeated marker"
                 dict set marked $name 1
                 lappend all_eco_nets $name
