@@ -48,6 +48,12 @@ drc-seeds     3abc4cb  DRC        n/a      n/a      n/a      n/a      0      n/a
 drc-seeds     3abc4cb  ECO DRC    n/a      n/a      n/a      n/a      0      n/a       `drc-seeds.rst <drc-seeds.rst>`_
 views-hold    3abc4cb  views      n/a      n/a      n/a      n/a      n/a    n/a       `views-hold.rst <views-hold.rst>`_
 views-hold    3abc4cb  ECO views  n/a      n/a      n/a      n/a      n/a    n/a       `views-hold.rst <views-hold.rst>`_
+place-4       508de09  placement  +20.0    0        n/a      0        n/a    13,625    `place-4.rst <place-4.rst>`_
+cts-7         508de09  CTS        +0.6     0        +14.6    n/a      n/a    n/a       `cts-7.rst <cts-7.rst>`_
+route-7       508de09  global     +2.4     0        +17.8    0        n/a    n/a       `route-7.rst <route-7.rst>`_
+route-7       7d62414  detailed   +5.2     0        +4.5     0        0      n/a       `route-7.rst <route-7.rst>`_
+signoff-6     7d62414  final      +5.2     0        +6.6     0        0      7,334     `signoff-6.rst <signoff-6.rst>`_
+eco-7         7d62414  ECO        +2.9     0        +4.3     0        0      n/a       `eco-7.rst <eco-7.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -63,3 +69,9 @@ clock tree stage, and its hold figure is after detailed placement. The drc-seeds
 sign-off's drc check alone on the release-1 databases, with seven further draws of windows
 for each revision. The views-hold rows write and check the hand-off views of the release-1
 databases, with an early timing model for hold.
+
+From place-4 on, the runs build release 1.1's base with spare cells. The commit of place-4,
+cts-7 and the global route of route-7 is that of their scripts; the repaired and final
+stages ran with the scripts of 7d62414, on the repaired route built before the spare
+supply fix (`route-7 <route-7.rst>`_). The hold figure of the route-7 detailed row is the
+flow's FF figure after the threshold swaps, and that of eco-7 the ECO's final report at FF.
