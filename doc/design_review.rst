@@ -183,10 +183,10 @@ The plan for spare cells and the metal-only change of RETRIES was read in the sa
      - medium
      - The synthesized count stays the design's size and the spares are counted apart as the block's provision for metal-only changes. The I/O ECO revision keeps the frozen RTL. The new function is a third revision whose RTL change is a patch in ``eco/``. The specification states both.
      - the specification's sections on spare cells and revisions, and ``equiv`` of ``dgu_eco`` with the frozen RTL
-     - open
+     - the specification has both sections; ``equiv`` of ``dgu_eco`` with the frozen synthesis passes in eco-7's sign-off run
    * - MR-5
      - A sticky status bit of the register block would need a ``reg_clk`` flop, and a core-clock spare there is either an unsynchronized crossing or a change of the frozen clock tree and of a ``clk`` chain.
      - medium
      - Two spare groups beside the register block have their flops on ``reg_clk`` and on chain 15.
      - the scan check with the spare flops in their chains, and the spare map
-     - open
+     - chain 15 holds 198 flops, the four spare ``reg_clk`` flops among them, and ``make check-scan`` shifts all 16 chains on signoff-6's netlist
