@@ -1,0 +1,84 @@
+Run meco-1: the metal-only change of RETRIES on the I/O ECO revision
+====================================================================
+
+``make meco`` on the final database of eco-7, with the patched synthesis of
+``eco/retries_conflict_cycles.patch`` (47,598 cells) and 12 router threads.
+
+Patch
+-----
+
+``flow/meco_patch.py`` compared the ECO revision's netlist with the patched synthesis on
+4,096 random patterns: 7,819 compare points in both, 90 registers in the ECO revision only
+(the 84 spare flops, ``ev_retries_reg[3:1]`` and ``u_counters.increment_reg[15:13]``, the
+counter's copies of those bits). Three of the latter are read by compared logic, and 13
+points differed before the cut: ``ev_retries_reg[0]`` and ``u_counters.count_low_reg[33]``
+to ``[44]``, the low half of the RETRIES counter.
+
+The cut is narrow in two places. The seven adder pins that read
+``u_counters.increment_reg[15:13]`` (through QN, so tied high) go to the tie-high cell of
+spare group 21, which leaves the adder in place. The new lowest increment is the OR of the
+eight ``u_arbiter.retry_lanes`` bits, built from seven spare gates in groups 20, 21 and 27
+beside the arbiter, into the AND3 in front of ``ev_retries_reg[0]``, whose reset input
+stays as it is. The cut is at the AND3 and not at the flop's D pin, because every copy of
+the reset net there has wiring on M6 or above, which the change may not touch. The script
+then compared the patched netlist again and found no difference::
+
+    cells added, moved, resized or removed: 0
+    spare gates used: 7, nets to route: 25
+    PASS: no difference
+
+Spare cells used (``build/dgu-meco/reports/meco_connections.txt``):
+
+=================== ===================== ==========================================
+Cell                Master                Use
+=================== ===================== ==========================================
+``spare_21_or2``    OR2x2 (LVT)           two lane bits
+``spare_20_or2``    OR2x2 (LVT)           two lane bits
+``spare_21_nor2``   NOR2x1 (LVT)          NOR of the two OR2s
+``spare_21_nand2``  NAND2x1 (LVT)         two lane bits, inverted
+``spare_21_nand2s`` NAND2x1 (SLVT)        two lane bits, inverted
+``spare_21_nor2s``  NOR2x1 (SLVT)         NOR of the two NAND2s
+``spare_27_nand2``  NAND2x1 (LVT)         OR of all eight, to the AND3
+``spare_21_tiehi``  TIEHIx1               the seven adder pins and the AND3's B pin
+=================== ===================== ==========================================
+
+Route
+-----
+
+One round routed the 25 changed nets on M2 to M5 with every other net held, and the
+router's checker found no marker on them (123 markers in the checked area, none on a
+changed net). Three nets that crossed a new pin were routed again whole, among them the
+gated clock net ``clknet_4_4_0_u_arbiter.active_clock``; the arrival check below measures
+what that did.
+
+========== ======== ======== ================ ==============
+Layer      Removed  Added    Wire removed µm  Wire added µm
+========== ======== ======== ================ ==============
+V1         59       65
+M2         153      154      45.7             38.1
+V2         135      159
+M3         90       159      45.0             106.7
+V3         0        91
+M4         0        64                        103.1
+V4         0        14
+M5         0        7                         23.1
+others     0        0        0                0
+========== ======== ======== ================ ==============
+
+The masks that changed are V1, M2, V2, M3, V3, M4, V4 and M5; M1, V0 and V5 to M9 are
+unchanged, and no cell was added, removed, moved or resized (``flow/meco_layers.py``).
+
+Timing of the changed nets, worst path through each, from ``meco_final.tcl``: setup at SS
++487.0 ps at worst (``_00315_``), hold at SS +38.6 ps and at FF +14.0 ps (``_00069_``),
+setup at FF +705.0 ps. The whole design stays at the ECO revision's figures: setup +2.9 ps
+and hold +14.1 ps at SS, hold +4.3 ps at FF.
+
+Stage times: derive 34 s, patch 53 s, compare 31 s, route 260 s (5.9 GB), check 120 s,
+final 185 s, GDS 24 s, so about 12 minutes in all.
+
+Change count
+------------
+
+``flow/meco_changes.py`` against the base: the I/O ECO added 16 cells and moved 309, and
+the metal-only change rewired 16 cells, 8 of them spare cells put to use, for 333 cells or
+0.57% of the 58,561 placed cells (goal 4%).
