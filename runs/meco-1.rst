@@ -35,8 +35,8 @@ Cell                Master                Use
 ``spare_21_or2``    OR2x2 (LVT)           two lane bits
 ``spare_20_or2``    OR2x2 (LVT)           two lane bits
 ``spare_21_nor2``   NOR2x1 (LVT)          NOR of the two OR2s
-``spare_21_nand2``  NAND2x1 (LVT)         two lane bits, inverted
-``spare_21_nand2s`` NAND2x1 (SLVT)        two lane bits, inverted
+``spare_21_nand2``  NAND2x1 (LVT)         two lane bits          
+``spare_21_nand2s`` NAND2x1 (SLVT)        two lane bits          
 ``spare_21_nor2s``  NOR2x1 (SLVT)         NOR of the two NAND2s
 ``spare_27_nand2``  NAND2x1 (LVT)         OR of all eight, to the AND3
 ``spare_21_tiehi``  TIEHIx1               the seven adder pins and the AND3's B pin
