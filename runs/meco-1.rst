@@ -82,3 +82,30 @@ Change count
 ``flow/meco_changes.py`` against the base: the I/O ECO added 16 cells and moved 309, and
 the metal-only change rewired 16 cells, 8 of them spare cells put to use, for 333 cells or
 0.57% of the 58,561 placed cells (goal 4%).
+
+Own checks
+----------
+
+``make checks-meco`` (beside the sign-off run below):
+
+- ``make check-meco``: every one of the 6,535 flop and SRAM clock pins within 2.24 ps of
+  the base at SS and 1.09 ps at FF (limit 5 ps), against the base and not the I/O ECO
+  revision; the I/O ECO revision alone gives the same figures to 0.01 ps, so the rerouted
+  gated clock net moved no arrival by a measurable amount. Clock net capacitance against
+  the base: +7.435 fF over 915 clock nets, the largest +1.240 fF on
+  ``clknet_0_u_arbiter.gate_row[0].u_data_gate.gated_clk``; that of
+  ``clknet_4_4_0_u_arbiter.active_clock`` fell by 0.289 fF. Skew at SS 63.1 ps, SLVT
+  18.9%, and the scan check on the final netlist.
+
+Sign-off
+--------
+
+``signoff run signoff/dgu_meco.toml -j 7 --record`` fails the frozen check on M1::
+
+    fail layer/M1: 26 changes: _00069_ (VIA12 gone from 74.529 132.111), _00314_ (VIA12 new at 78.597 121.887), ...
+
+Every V1 via that lands on or leaves a cell pin counts as an M1 change, because a VIA12
+carries its M1 enclosure. A change on spare cells, whose pins are on M1, can't avoid new V1
+vias, so the frozen table's M1 entry and the change's use of V1 meet here. Whether the new
+enclosures lie inside the M1 pin shapes, so that the merged M1 shapes stay the same, was not
+checked. The item stands in ``signoff/pending``.
