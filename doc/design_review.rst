@@ -171,13 +171,13 @@ The plan for spare cells and the metal-only change of RETRIES was read in the sa
      - high
      - The patch is cut at the counter's increment. The upper increment bits go to tie cells, and the lowest is the OR of the lanes not served with the reset term, about eight spare gates.
      - ``equiv`` of ``dgu_meco`` against the patched synthesis, and the record of spares used
-     - open
+     - ``equiv`` of ``dgu_meco`` against the patched synthesis passes; seven spare gates and a tie-high cell of three groups beside the arbiter (meco-1)
    * - MR-3
      - A flop moved 1.21 ps by the I/O ECO and 4.5 ps by the metal-only change passes a check against the I/O ECO, yet arrives 5.7 ps from the base, against which the chip closed its timing. The change count has the same gap.
      - high
      - The arrival check of ``dgu_meco`` compares with the base at SS and FF, and its change count adds the I/O ECO's changed cells to its own.
      - ``make check-meco`` (arrival against the base) and the change figure in the record
-     - open
+     - every clock pin within 2.24 ps (SS) and 1.09 ps (FF) of the base; 333 cells, 0.57% of the placed cells, with the I/O ECO's (meco-1)
    * - MR-4
      - The requirements ask that every cell serve the function and that the I/O ECO change no RTL, and name neither spare cells nor the new RETRIES function.
      - medium
