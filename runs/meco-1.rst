@@ -109,3 +109,21 @@ carries its M1 enclosure. A change on spare cells, whose pins are on M1, can't a
 vias, so the frozen table's M1 entry and the change's use of V1 meet here. Whether the new
 enclosures lie inside the M1 pin shapes, so that the merged M1 shapes stay the same, was not
 checked. The item stands in ``signoff/pending``.
+
+The change is in the layout
+---------------------------
+
+The unchanged bench of ``tb/`` and ``model/`` was run once on this revision's final netlist,
+by sign-off's gate simulation in a configuration that differs from ``signoff/dgu_eco.toml``
+only in naming this revision's database (kept in the build folder, not committed)::
+
+    signoff run build/scratch/dgu_meco_unpatched.toml --only gatesim -j 2
+
+It passed on the synthesized netlist of the frozen RTL and failed on the final netlist, in
+the two tests that check RETRIES exactly, from every start state, as it must::
+
+    fail final/test=conflicts,seed=3: ... ERROR cycle 3738: mirror map 00: RETRIES expected 719, seen 208
+    fail final/test=core_reset,seed=7: ... ERROR cycle 6426: after a short core reset: RETRIES expected 768, seen 192
+
+The seen counts are those that the patched model gives for the same runs (208 and 192, by
+the patched bench against the patched RTL in ``make meco-bench``).
