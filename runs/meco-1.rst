@@ -100,7 +100,27 @@ Own checks
 Sign-off
 --------
 
-``signoff run signoff/dgu_meco.toml -j 7 --record`` fails the frozen check on M1::
+``signoff run signoff/dgu_meco.toml -j 7 --record``, from ``make -j3 signoff-meco
+checks-meco``::
+
+    SIGNOFF FAIL dgu_meco (not signed off): 26 passed; failed: rtl, frozen; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence with the patched synthesis, gate simulation of the patched bench on the final
+netlist (22 of 22), bench, mutants and coverage of the patched RTL, slack at the ECO budgets,
+LVS, DRC, routing, grid, IR and the change goal pass. Two checks fail.
+
+The rtl check matched few registers of the patched RTL with the netlist::
+
+    fail registers: 777 of 2100 registers' next states differ from the RTL: u_compact.tail_rows, chunk_id, cmp_chunk_id, cmp_empty_chunk, cmp_first and 772 more
+    note: 4529 registers of the RTL have no partner: u_counters.count_low[46], ...
+    note: 4462 registers of the final netlist have no partner: beat_bits_reg[0], ...
+
+The same netlist structure passes rtl against the frozen RTL in the base and I/O ECO runs,
+and the differing registers lie far from the change (``chunk_id``, ``sel_ready``), so the
+matching rather than the function looks wrong, but the cause was not found. The item
+stands in ``signoff/pending``.
+
+The frozen check fails on M1::
 
     fail layer/M1: 26 changes: _00069_ (VIA12 gone from 74.529 132.111), _00314_ (VIA12 new at 78.597 121.887), ...
 
