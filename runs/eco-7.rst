@@ -43,3 +43,17 @@ hold +4.3 ps at FF, on the ECO budgets. The base kept these reserves on the port
 its own budgets (``flow/report_paths.tcl`` on signoff-6's database): ``sel_`` inputs
 +123.8 ps, ``val_ready`` to outputs +156.0 ps, ``dict_`` inputs +196.0 ps (release 1.0:
 +140.2, +158.5, +192.9).
+
+Sign-off
+--------
+
+``signoff run signoff/dgu_eco.toml -j 4 --record``::
+
+    SIGNOFF OPEN dgu_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed but electrical, whose seven slew pins are the base's and stand in
+``signoff/pending``. Frozen (ports, logic, clock tree, outline against the base) passed,
+and the change goal reads 0.54% (16 cells added, 299 moved, 0 resized). Setup +2.9 ps at SS,
+hold +6.6 ps at FF and +16.6 ps at SS, on the ECO budgets; 58,567 placed cells, 473,374 µm
+of wire, IR drop 1.01%, 62.8 mW. ``make check-eco``: arrival within 2.24 ps (SS) and
+1.09 ps (FF) of the base, clock skew 63.1 ps at SS and 36.4 ps at FF, SLVT 18.9%.

@@ -39,15 +39,18 @@ What has run for it, all on commits after 3abc4cb with the RTL of 192f26c:
 - The I/O ECO was rebuilt on this base by its committed scripts (eco-7): five route rounds
   to no marker between two nets, setup +2.9 ps at SS and hold +4.3 ps at FF on the ECO
   budgets, every flop and SRAM clock pin within 2.24 ps (SS) and 1.09 ps (FF) of the base
-  (`make check-arrival`), 16 cells added and 309 moved. Its sign-off run is in
-  [eco-7](runs/eco-7.rst).
+  (`make check-arrival`), 16 cells added and 299 moved. Its sign-off run ends **SIGNOFF
+  OPEN** with only the base's slew pins open ([eco-7](runs/eco-7.rst)).
 - The metal-only revision (meco-1) puts the RETRIES change on eight spare cells beside the
   arbiter, routes 25 nets in one round on M2 to M5, and changes the masks V1 to M5 only,
   with no cell added, moved or resized. Its clock arrivals stay within 2.24 ps (SS) and
   1.09 ps (FF) of the base, and with the I/O ECO it changes 333 cells, 0.57% of the placed
-  cells (goal 4%). In its sign-off run, equivalence with the patched synthesis, the bench,
-  slack and LVS pass, and the frozen check fails on M1: each new or removed V1 via on a
-  cell pin counts as an M1 change ([meco-1](runs/meco-1.rst), listed in `signoff/pending`).
+  cells (goal 4%). Its sign-off run ends **SIGNOFF FAIL**: equivalence with the patched
+  synthesis, the patched bench on the final netlist, slack, LVS and DRC pass, but rtl
+  matched few registers of the patched RTL (cause not found), and frozen fails on M1
+  because each new or removed V1 via on a cell pin counts as an M1 change. The unchanged
+  bench fails on RETRIES on its netlist, as it must ([meco-1](runs/meco-1.rst); both
+  failures listed in `signoff/pending`).
 - The release run (`make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone) has not
   been made.
 
