@@ -56,4 +56,8 @@ Every check passed but electrical, whose seven slew pins are the base's and stan
 and the change goal reads 0.54% (16 cells added, 299 moved, 0 resized). Setup +2.9 ps at SS,
 hold +6.6 ps at FF and +16.6 ps at SS, on the ECO budgets; 58,567 placed cells, 473,374 µm
 of wire, IR drop 1.01%, 62.8 mW. ``make check-eco``: arrival within 2.24 ps (SS) and
-1.09 ps (FF) of the base, clock skew 63.1 ps at SS and 36.4 ps at FF, SLVT 18.9%.
+1.09 ps (FF) of the base, clock skew 63.1 ps at SS and 36.4 ps at FF, SLVT 18.9%. The scan
+check of ``make check-eco`` did not finish: its sub-make began to rebuild the base from the
+changed spare stage and was stopped (`meco-1 <meco-1.rst>`_). The ECO's views were written,
+and ``make check-eco-views`` was not reached, since ``checks-eco`` stopped with that
+sub-make.

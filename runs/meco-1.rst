@@ -79,7 +79,8 @@ final 185 s, GDS 24 s, so about 12 minutes in all.
 Change count
 ------------
 
-``flow/meco_changes.py`` against the base: the I/O ECO added 16 cells and moved 309, and
+``flow/meco_changes.py`` against the base: the I/O ECO added 16 cells and moved 309
+(sign-off's frozen check of the I/O ECO counts 299 moved; the difference was not traced), and
 the metal-only change rewired 16 cells, 8 of them spare cells put to use, for 333 cells or
 0.57% of the 58,561 placed cells (goal 4%).
 
@@ -95,7 +96,13 @@ Own checks
   the base: +7.435 fF over 915 clock nets, the largest +1.240 fF on
   ``clknet_0_u_arbiter.gate_row[0].u_data_gate.gated_clk``; that of
   ``clknet_4_4_0_u_arbiter.active_clock`` fell by 0.289 fF. Skew at SS 63.1 ps, SLVT
-  18.9%, and the scan check on the final netlist.
+  18.9%.
+- The scan check did not run. Its sub-make, called without the ``-o`` options that kept
+  this session's base databases, saw the changed ``flow/spares.tcl`` and began to rebuild
+  the base from the spare stage (it rewrote ``3_1_spares`` to ``4_cts`` and the chain report
+  in the build folder) and was stopped in the routing stage. The final databases of the
+  base, the I/O ECO and this revision were not touched. The same holds for the I/O ECO's
+  scan check. The views of this revision and their check were not run either.
 
 Sign-off
 --------

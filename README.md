@@ -82,8 +82,13 @@ design's size (*Biak-DGU specification*, Spare cells).
 
 ## Open items
 
-- Release 1.1 is not released: the I/O ECO and the metal-only revision on the new base,
-  their sign-off runs and the release run from a clean clone are still to be made. The
+- Release 1.1 is not released: the release run from a clean clone is still to be made,
+  and the scan checks of the I/O ECO and the metal-only revision, the view check of the
+  I/O ECO and the views of the metal-only revision did not run in this session (their
+  sub-make began to rebuild the base and was stopped, [meco-1](runs/meco-1.rst)).
+- The metal-only revision fails sign-off's rtl check (registers of the patched RTL
+  unmatched, cause not found) and its frozen check on M1 (new V1 vias on cell pins count as
+  M1 changes); both stand in `signoff/pending` ([meco-1](runs/meco-1.rst)). The
   stage times of the release run are to be recorded for the run-time plan of MR-1
   (`make stage-times`).
 - Slew on the base: the fanout split at placement (40 loads a net) leaves three BUFx2
