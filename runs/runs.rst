@@ -54,6 +54,9 @@ route-7       508de09  global     +2.4     0        +17.8    0        n/a    n/a
 route-7       7d62414  detailed   +5.2     0        +4.5     0        0      n/a       `route-7.rst <route-7.rst>`_
 signoff-6     7d62414  final      +5.2     0        +6.6     0        0      7,334     `signoff-6.rst <signoff-6.rst>`_
 eco-7         7d62414  ECO        +2.9     0        +4.3     0        0      n/a       `eco-7.rst <eco-7.rst>`_
+eco-7         ecebb4b  final      +2.9     0        +6.6     0        0      7,337     `eco-7.rst <eco-7.rst>`_
+meco-1        ecebb4b  metal      +2.9     0        +4.3     0        0      n/a       `meco-1.rst <meco-1.rst>`_
+meco-1        ecebb4b  final      +2.9     0        +6.6     0        0      7,337     `meco-1.rst <meco-1.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -75,3 +78,5 @@ cts-7 and the global route of route-7 is that of their scripts; the repaired and
 stages ran with the scripts of 7d62414, on the repaired route built before the spare
 supply fix (`route-7 <route-7.rst>`_). The hold figure of the route-7 detailed row is the
 flow's FF figure after the threshold swaps, and that of eco-7 the ECO's final report at FF.
+The final rows of eco-7 and meco-1 are their sign-off runs (SIGNOFF OPEN and SIGNOFF FAIL),
+and the meco-1 row above them its own final report.
