@@ -51,9 +51,11 @@ buffer_ports
 estimate_parasitics -placement
 
 # A buffer of 61 loads met its slew at placement and reached 318 ps of the 320 ps limit once
-# routed, where its wire grew. Nets are split at 40 loads here, for this repair only.
+# routed, where its wire grew. Nets are split at 40 loads here, for this repair only. The
+# 40-load buffers of that split then met 320 ps at placement and global route but reached
+# 325 ps once routed, so the repair works to 10% below the slew and capacitance limits.
 set_max_fanout 40 [current_design]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4
 detailed_placement

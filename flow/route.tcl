@@ -26,8 +26,10 @@ report_corner_timing "global route" $summary
 # Setup repair again covers only the worst tenth of the failing endpoints, to bound its run time.
 # Routed hold at FF came out 14 ps below this estimate at the mirror 1 chip enable, so the
 # hold margin is 20 ps here.
+# The electrical repair keeps the margin of placement: without it, 40-load nets that this repair
+# had left at 320 ps or less came out at up to 324.8 ps once routed.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
