@@ -162,6 +162,17 @@ check-meco: check-meco-arrival report-meco-clock-caps report-meco-changes
 	BUILD_DIR=$(MECO_DIR) $(OPENROAD) -no_init -exit $(PNR_FLOW)/report_vt.tcl
 	$(CHECK_MAKE) check-scan CHECKPOINT_DIR=$(MECO_DIR) CHECK_DIR=$(MECO_CHECK_DIR)/scan SCAN_REPORT=$(SCAN_REPORT)
 
+# Merged masks of the frozen layers against the ECO revision's layout. Sign-off's frozen check
+# compares each net's shapes, and counts the M1 enclosure of a new or removed V1 via as an M1
+# change; this comparison shows whether the merged mask itself changes.
+MECO_FROZEN_LAYERS := V0,M1,V5,M6,V6,M7,V7,M8,V8,M9
+.PHONY: check-meco-masks
+check-meco-masks: $(MECO_START).gds $(MECO_DIR)/6_final.gds $(PNR_FLOW)/meco_masks.py
+	@mkdir -p $(MECO_CHECK_DIR)
+	klayout -b -r $(PNR_FLOW)/meco_masks.py -rd start=$(MECO_START).gds -rd final=$(MECO_DIR)/6_final.gds \
+	    -rd layers=$(MECO_FROZEN_LAYERS) -rd report=$(MECO_CHECK_DIR)/masks.txt > $(MECO_CHECK_DIR)/masks.log 2>&1; \
+	    status=$$?; grep -E "^(V|M|PASS|FAIL|meco_masks)" $(MECO_CHECK_DIR)/masks.log; exit $$status
+
 # hand-off views of the metal-only revision, with the patch and the scripts that make it
 MECO_VIEW_DIR ?= build/views-meco
 MECO_VIEW_CHECK_DIR ?= build/checks/views-meco

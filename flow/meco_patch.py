@@ -688,6 +688,26 @@ def compare(old, new, report):
     return stimulus, old_values, new_values, old_points, new_points, only_old, only_new, diff
 
 
+def constant_registers(model, names, stimulus):
+    """Registers among names whose next state is a constant once the registers found so far
+    hold theirs, as register states for simulate."""
+    mask = stimulus.mask
+    forced = {}
+    while True:
+        values = model.simulate(stimulus, forced)
+        found = False
+        for name in names:
+            key = "reg " + name
+            if key in forced:
+                continue
+            value = model.next_state(name, values, mask)
+            if value in (0, mask):
+                forced[key] = value
+                found = True
+        if not found:
+            return forced
+
+
 def dropped_readers(old, dropped, observed, register_pins):
     """Pins that read a dropped register's outputs and that compared logic still sees."""
     cuts = []
@@ -937,31 +957,64 @@ def derive(arguments):
     for key, count in diff.items():
         report(f"  {key}: {count} of {stimulus.width} patterns")
 
-    # constant of each dropped register that compared logic reads
-    if len(cut_registers) > 12:
-        fail(f"{len(cut_registers)} dropped registers are read, too many to search their constants")
+    # Dropped registers that compared logic reads, and the dropped registers that their data
+    # pins read in functional mode, each take the constant that makes the rest agree.
+    dropped_set = set(dropped)
+    held = set(cut_registers)
+    stack = list(cut_registers)
+    while stack:
+        name = stack.pop()
+        register = old.registers[name]
+        pins = sensitive_pins(old, name, old_values, mask)
+        for index in old.fanin([register["data"][pin] for pin in pins]):
+            driver = old.drivers.get(index)
+            if driver and driver[0] == "register" and driver[1] in dropped_set and driver[1] not in held:
+                held.add(driver[1])
+                stack.append(driver[1])
+    held = sorted(held)
+    report(f"dropped registers held at a constant: {len(held)}")
+    if len(held) > 12:
+        fail(f"{len(held)} dropped registers are held, too many to search their constants")
     best = None
-    for choice in range(1 << len(cut_registers)):
-        forced = {"reg " + name: mask if (choice >> bit) & 1 else 0 for bit, name in enumerate(cut_registers)}
+    for choice in range(1 << len(held)):
+        forced = {"reg " + name: mask if (choice >> bit) & 1 else 0 for bit, name in enumerate(held)}
         values = old.simulate(stimulus, forced)
         points = old.point_values(values, mask)
         remaining = differences(points, new_points, mask)
-        if best is None or len(remaining) < len(best[1]):
-            best = (forced, remaining, values)
-    forced, remaining, cut_values = best
+        unsettled = sum(1 for name in held if old.next_state(name, values, mask) != forced["reg " + name])
+        cost = (len(remaining), unsettled)
+        if best is None or cost < best[0]:
+            best = (cost, forced, remaining, values)
+    _, forced, remaining, cut_values = best
     constants = {name[4:]: (1 if value else 0) for name, value in forced.items()}
     report(f"constants of the dropped registers: " +
            (", ".join(f"{name} = {value}" for name, value in sorted(constants.items())) or "none"))
 
+    # The patched RTL keeps these registers, at a constant, and the register-by-register
+    # comparisons match them by name. So the cut is at the register: a held register whose next
+    # state does not already follow from the other constants gets its data pin tied, and its
+    # readers stay as they are.
     ties = []
-    for name, pin, index, reader, reader_pin in cuts:
-        direct = old.registers[name]["outputs"][pin][1]
-        variable = constants[name] ^ (1 if old.registers[name]["inverted"] else 0)
-        value = variable if direct else 1 - variable
-        ties.append((reader, reader_pin, value, name, pin))
+    for name in held:
+        want = forced["reg " + name]
+        if old.next_state(name, cut_values, mask) == want:
+            report(f"  {name} holds {constants[name]} from the other constants")
+            continue
+        # scan enables are held in functional mode, so a pin whose value is constant is left out
+        pins = [pin for pin in sensitive_pins(old, name, cut_values, mask)
+                if cut_values[old.registers[name]["data"][pin]] not in (0, mask)]
+        if len(pins) != 1:
+            fail(f"{name}: next state reads pins {pins}, not one data pin")
+        pin = pins[0]
+        value = None
+        for level in (0, 1):
+            if old.next_state(name, cut_values, mask, {pin: mask if level else 0}) == want:
+                value = level
+        if value is None:
+            fail(f"{name}/{pin}: no constant gives the register {constants[name]}")
+        ties.append((name, pin, value, name, pin))
+        report(f"  {name}/{pin} ({old.masters[name]}) tied to {value}, so that it holds {constants[name]}")
     report(f"pins tied at the cut: {len(ties)}")
-    for reader, reader_pin, value, name, pin in ties:
-        report(f"  {reader}/{reader_pin} ({old.masters[reader]}) read {name}/{pin}, tied to {value}")
 
     # the kept registers whose next state still differs
     changed = []
@@ -1133,10 +1186,19 @@ def check(arguments):
         report(f"compare points only in the patched netlist: {len(other_old)}, first {other_old[0]}")
         failed += len(other_old)
     dropped = [key[4:] for key in only_old if key.startswith("reg ")]
+    # A register only in the patched netlist whose next state is a constant holds it from the
+    # next cycle on, and so do those that read only such registers: they are simulated at it.
+    forced = constant_registers(old, dropped, stimulus)
+    report(f"registers only in the patched netlist: {len(dropped)}, at a constant: {len(forced)}")
+    if forced:
+        old_values = old.simulate(stimulus, forced)
+        old_points = old.point_values(old_values, mask)
+        diff = differences(old_points, new_points, mask)
     common = sorted(set(old_points) & set(new_points))
     observed, register_pins = observed_nets(old, common, old_values, mask)
-    cuts = dropped_readers(old, dropped, observed, register_pins)
-    report(f"registers only in the patched netlist: {len(dropped)}, read by compared logic: {len({cut[0] for cut in cuts})}")
+    varying = [name for name in dropped if "reg " + name not in forced]
+    cuts = dropped_readers(old, varying, observed, register_pins)
+    report(f"registers only in the patched netlist and not constant, read by compared logic: {len({cut[0] for cut in cuts})}")
     for name, pin, index, reader, reader_pin in cuts:
         report(f"  {name}/{pin} is read by {reader}/{reader_pin}")
     failed += len(cuts)

@@ -123,7 +123,7 @@ proc tie_net {value near} {
     return [$output getNet]
 }
 
-# cut at the readers of the dropped registers
+# ties at the cut: dropped registers held at their constants, or readers of them
 note "pins tied at the cut: [llength $meco_ties]"
 foreach item $meco_ties {
     lassign $item reader pin value register
@@ -131,7 +131,11 @@ foreach item $meco_ties {
     if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
         error "pin $reader/$pin of the cut is not in the design"
     }
-    note "$reader/$pin read $register, tied to $value"
+    if {$reader eq $register} {
+        note "$reader/$pin tied to $value, so that the register holds its constant of the new synthesis"
+    } else {
+        note "$reader/$pin read $register, tied to $value"
+    }
     reconnect [$inst findITerm $pin] [tie_net $value $inst]
 }
 
