@@ -68,7 +68,7 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_final.digest
 	@cat $(ECO_DIR)/reports/eco_final_timing.txt
 
 # written with the final ECO database, named for make -j as in flow/pnr.mk
-$(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
+$(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(PNR_FLOW)/stream_gds.py

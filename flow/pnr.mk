@@ -48,9 +48,9 @@ $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb $(PNR_FLOW)/extract.tcl
 	EXTRACT_CHECKPOINT=5_route $(OPENROAD) -no_init -exit $(PNR_FLOW)/extract.tcl > $(BUILD_DIR)/logs/5_route_spef.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/logs/5_route_spef.log; rm -f $@; exit 1; }
 
-# The final stage writes the extraction with its database. The rule names it, so that make -j
+# The final stage writes the extraction, DEF and netlist with its database. The rule names them, so that make -j
 # waits for the stage rather than stopping on a file without a rule.
-$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(PNR_FLOW)/stream_gds.py
