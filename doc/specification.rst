@@ -551,3 +551,9 @@ A patch that no longer applies stops the build.
 The testbench is copied unchanged, because its conflicts and core reset tests already compare RETRIES exactly with the model.
 ``eco/dgu_meco.json`` names the patched copy, and the synthesis of the patched RTL (``make meco-synth``) is the netlist that ``signoff/dgu_meco.toml`` compares the revision with.
 In that synthesis the upper three bits of ``ev_retries`` and of the counter block's RETRIES event register are constant 0 and are removed, and every other register is kept.
+
+The metal-only change is cut at those six registers and at the lowest bit of ``ev_retries``.
+The patched RTL, as written, keeps the six as registers loaded with 0, and the layout keeps their cells, since no cell may be removed.
+Each of the three ``ev_retries`` bits has its data input tied low on the nearest spare tie-low cell, so that it holds 0 from the first clock edge on, and the counter's three event bits then hold 0 one edge later; the counter's adder reads them as before and stays as it is.
+The lowest bit of ``ev_retries`` takes the OR of the eight lanes not served, built from spare gates beside the arbiter, at the AND gate in front of it that also takes the synchronous reset.
+Gates whose loads the change takes away stay in place.

@@ -57,6 +57,9 @@ eco-7         7d62414  ECO        +2.9     0        +4.3     0        0      n/a
 eco-7         ecebb4b  final      +2.9     0        +6.6     0        0      7,337     `eco-7.rst <eco-7.rst>`_
 meco-1        ecebb4b  metal      +2.9     0        +4.3     0        0      n/a       `meco-1.rst <meco-1.rst>`_
 meco-1        ecebb4b  final      +2.9     0        +6.6     0        0      7,337     `meco-1.rst <meco-1.rst>`_
+place-5       639d292  placement  +20.0    0        n/a      0        n/a    13,703    `place-5.rst <place-5.rst>`_
+place-5       639d292  CTS        +8.5     0        +14.7    n/a      n/a    14,229    `place-5.rst <place-5.rst>`_
+place-5       639d292  global     +0.7     0        +19.4    0        n/a    14,541    `place-5.rst <place-5.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -80,3 +83,7 @@ supply fix (`route-7 <route-7.rst>`_). The hold figure of the route-7 detailed r
 flow's FF figure after the threshold swaps, and that of eco-7 the ECO's final report at FF.
 The final rows of eco-7 and meco-1 are their sign-off runs (SIGNOFF OPEN and SIGNOFF FAIL),
 and the meco-1 row above them its own final report.
+
+The place-5 rows are a scratch run of placement, the clock tree and global routing with the
+slew margin, from the scan-stitched database of the spare stage; their area is the design
+area that the stages report, SRAMs included.
