@@ -53,3 +53,32 @@ meco-bench: $(MECO_DIR)/src/patch.log
 # the patched bench on the patched RTL, for CI
 meco-bench-ci: $(MECO_DIR)/src/patch.log
 	signoff run $(MECO_CONFIG) -j 2 --only lock,design,bench --out build/signoff-meco-bench-ci
+
+# the unpatched bench on the metal-only revision
+# Evidence that the change is in the layout: sign-off's gate simulation runs the bench and model
+# of tb/ and model/ as they stand, without the patch, on the databases of MECO_UNPATCHED_CONFIG
+# (by default dgu_meco's: the patched synthesis and the final netlist). The design file is a
+# copy of that configuration's with the bench and model taken from tb/ and model/. The bench's
+# RETRIES check must fail: the target passes only when a gate-simulation log holds
+# "RETRIES expected", and prints those lines. With MECO_UNPATCHED_CONFIG=signoff/dgu_eco.toml
+# (RETRIES as the unpatched bench expects) it finds none and fails.
+MECO_UNPATCHED_CONFIG ?= $(MECO_CONFIG)
+MECO_UNPATCHED_DIR := build/meco-unpatched
+.PHONY: meco-unpatched
+meco-unpatched: $(MECO_DIR)/src/patch.log
+	@rm -rf $(MECO_UNPATCHED_DIR) && mkdir -p $(MECO_UNPATCHED_DIR)
+	@design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' $(MECO_UNPATCHED_CONFIG)); \
+	    test -n "$$design" || { echo "meco-unpatched: no design line in $(MECO_UNPATCHED_CONFIG)"; exit 1; }; \
+	    sed -e 's|"build/dgu-meco/src/tb/|"tb/|g' -e 's|"build/dgu-meco/src/model/|"model/|g' \
+	        $$design > $(MECO_UNPATCHED_DIR)/design.json; \
+	    sed -e 's|^design = ".*"$$|design = "$(MECO_UNPATCHED_DIR)/design.json"|' $(MECO_UNPATCHED_CONFIG) > $(MECO_UNPATCHED_DIR)/unpatched.toml
+	@! grep -n 'build/dgu-meco/src/\(tb\|model\)' $(MECO_UNPATCHED_DIR)/design.json
+	@echo "meco-unpatched: gate simulation of tb/ and model/ on the databases of $(MECO_UNPATCHED_CONFIG)"
+	@signoff run $(MECO_UNPATCHED_DIR)/unpatched.toml -j $(SIGNOFF_JOBS) --only gatesim \
+	    --out $(MECO_UNPATCHED_DIR)/signoff > $(MECO_UNPATCHED_DIR)/signoff.log 2>&1; \
+	    echo "signoff exit status $$?" >> $(MECO_UNPATCHED_DIR)/signoff.log; \
+	    cat $(MECO_UNPATCHED_DIR)/signoff.log
+	@grep -rl "RETRIES expected" $(MECO_UNPATCHED_DIR)/signoff > $(MECO_UNPATCHED_DIR)/retries_logs.txt \
+	    || { echo "meco-unpatched: FAIL, no gate-simulation log holds a RETRIES miss"; exit 1; }
+	@echo "meco-unpatched: logs with a RETRIES miss:"; \
+	    while read -r log; do echo "$$log"; grep -m 3 "RETRIES expected" "$$log"; done < $(MECO_UNPATCHED_DIR)/retries_logs.txt
