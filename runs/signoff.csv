@@ -7,11 +7,11 @@ dgu,core_area_um2,25608.7
 dgu,die_area_um2,26606.2
 dgu,excepted_endpoints,13624
 dgu,exceptions,19
-dgu,hold_slack_ns,0.006591
+dgu,hold_slack_ns,0.010541
 dgu,max_delays_ns,11
 dgu,period_ns,1
 dgu,power_mw,62.7024
-dgu,setup_slack_ns,0.005163
+dgu,setup_slack_ns,0.026403
 dgu,synth_cells,47626
 dgu,timed_endpoints,35196
 dgu,wire_length_um,464830
