@@ -165,7 +165,7 @@ The plan for spare cells and the metal-only change of RETRIES was read in the sa
      - high
      - ``make -j3 signoff`` builds the three configurations, each sign-off starts as soon as its database and checks are done, the metal-only nets route in one round, and each stage records its time.
      - the release run's record of stage times
-     - open: the release run from a clean clone is still to be made
+     - open: release-2 (clean clone, ``make -j3 signoff``) wrote the base's final database at 2 h 30 min and ended the ECO's fifth route round at 4 h 19 min, where it stopped on the base's sign-off; the plan of 5 h 30 min is not met by these stage times
    * - MR-2
      - A patch built from whole register cones asks for a new 32-bit incrementer of some 45 cells for the RETRIES counter, since gate names never match between the two netlists. The two to four spare groups near the counter can't supply it on M2 to M5.
      - high

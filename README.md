@@ -30,29 +30,27 @@ buildable from that commit.
 
 What has run for it, all on commits after 3abc4cb with the RTL of 192f26c:
 
-- The base with spare cells was built through routing (place-4, cts-7, route-7). Its
-  sign-off run signoff-6 ends **SIGNOFF OPEN**: every check passes but electrical, where
-  seven load pins of three fanout buffers reach 320.9 to 324.8 ps of slew against 320 ps.
-  That miss stands in `signoff/pending`. The stages up to the repaired route of this build
-  ran with `flow/spares.tcl` before its supply fix, so a clean build differs from it from
-  the spare stage on.
-- The I/O ECO was rebuilt on this base by its committed scripts (eco-7): five route rounds
-  to no marker between two nets, setup +2.9 ps at SS and hold +4.3 ps at FF on the ECO
-  budgets, every flop and SRAM clock pin within 2.24 ps (SS) and 1.09 ps (FF) of the base
-  (`make check-arrival`), 16 cells added and 299 moved. Its sign-off run ends **SIGNOFF
-  OPEN** with only the base's slew pins open ([eco-7](runs/eco-7.rst)).
-- The metal-only revision (meco-1) puts the RETRIES change on eight spare cells beside the
-  arbiter, routes 25 nets in one round on M2 to M5, and changes the masks V1 to M5 only,
-  with no cell added, moved or resized. Its clock arrivals stay within 2.24 ps (SS) and
-  1.09 ps (FF) of the base, and with the I/O ECO it changes 333 cells, 0.57% of the placed
-  cells (goal 4%). Its sign-off run ends **SIGNOFF FAIL**: equivalence with the patched
-  synthesis, the patched bench on the final netlist, slack, LVS and DRC pass, but rtl
-  matched few registers of the patched RTL (cause not found), and frozen fails on M1
-  because each new or removed V1 via on a cell pin counts as an M1 change. The unchanged
-  bench fails on RETRIES on its netlist, as it must ([meco-1](runs/meco-1.rst); both
-  failures listed in `signoff/pending`).
-- The release run (`make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone) has not
-  been made.
+- **Release run (release-2, from a clean clone of 18984b4)**: `make -j3 signoff
+  SIGNOFF_FLAGS=--release` rebuilt the base to GDS in 2 h 30 min and the I/O ECO through
+  its fifth route round, then stopped after 4 h 19 min because the base's sign-off ended
+  **SIGNOFF FAIL** on two record items: a pending slew row with no miss left under it (the
+  routed base now meets slew, worst 299.6 ps against 320 ps) and the recorded setup figure
+  (+26.4 ps against +5.2 ps recorded). Every other check of the base passed, DRC, LVS,
+  equivalence, rtl, gate simulation and mutants among them. The rows were removed
+  (dc6f793) and the figure renewed by sign-off's `--record` (e594387). A `--release`
+  sign-off of the same base database and the ECO revision's remaining stages were
+  started after it; their results are not recorded yet ([release-2](runs/release-2.rst)).
+  The metal-only revision was not built in this run.
+- Development builds before it: the base with spare cells (place-4, cts-7, route-7,
+  signoff-6), the I/O ECO on it (eco-7: SIGNOFF OPEN with only the then-open slew pins,
+  `make check-arrival` within 2.24 ps at SS and 1.09 ps at FF), and the metal-only
+  revision (meco-1; the cut at the registers of meco-2 passes sign-off's rtl and equiv on
+  eco-7's database, and frozen fails only on M1, listed in `signoff/pending`,
+  [meco-2](runs/meco-2.rst)).
+
+The table gives signoff-6's figures, on a base built before the release run; release-2's
+base differs as its record states (setup +26.4 ps, hold +10.5 ps, 59,089 placed cells,
+7,389.7 um2, 466,143 um of wire, slew met).
 
 | Target | Limit | Base (release 1.1 build) | Runs |
 |---|---|---|---|
@@ -69,7 +67,7 @@ What has run for it, all on commits after 3abc4cb with the RTL of 192f26c:
 | SLVT share | <= 35% of cells | 18.9% | `make check-vt` |
 | routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 464,830 um; no router marker, DRC and LVS pass | signoff-6 |
 | static IR drop at 2 mW per SRAM | <= 2% per rail | 1.01% | signoff-6 |
-| slew | Liberty's 320 ps | 324.8 ps at worst, 7 pins over (open) | signoff-6 |
+| slew | Liberty's 320 ps | 324.8 ps, 7 pins over (signoff-6); met in release-2, worst 299.6 ps | signoff-6, release-2 |
 | power at the workload, TT | | 62.7 mW | signoff-6 |
 | hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes (late and early models within 3 ps) | signoff-6's database |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (electrical listed) | signoff-6 |
@@ -82,20 +80,15 @@ design's size (*Biak-DGU specification*, Spare cells).
 
 ## Open items
 
-- Release 1.1 is not released: the release run from a clean clone is still to be made,
-  and the scan checks of the I/O ECO and the metal-only revision, the view check of the
-  I/O ECO and the views of the metal-only revision did not run in this session (their
-  sub-make began to rebuild the base and was stopped, [meco-1](runs/meco-1.rst)).
-- The metal-only revision fails sign-off's rtl check (registers of the patched RTL
-  unmatched, cause not found) and its frozen check on M1 (new V1 vias on cell pins count as
-  M1 changes); both stand in `signoff/pending` ([meco-1](runs/meco-1.rst)). The
-  stage times of the release run are to be recorded for the run-time plan of MR-1
-  (`make stage-times`).
-- Slew on the base: the fanout split at placement (40 loads a net) leaves three BUFx2
-  fanout buffers whose routed loads see up to 324.8 ps. A resize on the routed database
-  with held-net routing did not converge and was taken out ([route-7](runs/route-7.rst)).
-  The split also took the placement margin of the packer and arbiter select paths
-  ([place-4](runs/place-4.rst)); setup at SS is +5.2 ps after 27 threshold swaps.
+- Release 1.1 is not released: no `make signoff` from a clean clone has yet ended with
+  the three configurations signed off, and the run-time plan of five and a half hours
+  (MR-1) is not met by release-2's stage times (base detailed route 126 min, five ECO
+  route rounds 68 min with their checks) ([release-2](runs/release-2.rst)).
+- The metal-only revision's frozen check fails on M1: each V1 via that a spare's wiring
+  adds or removes carries an M1 enclosure, and the merged M1 mask changes by 52 small
+  enclosure areas (`make check-meco-masks`). The item stands in `signoff/pending`
+  ([meco-2](runs/meco-2.rst)). The evidence that the unpatched bench fails on RETRIES on
+  the metal-only netlist (`make meco-unpatched`) has not run on a release build.
 - The repairer's own threshold swap crashed on the routed base (signal 11 in the global
   router's callback); the repair stage swaps by `replace_cell` instead.
 - The I/O ECO's DEF round trip drops the dont_touch flag of the spare cells in `dgu_eco`.
