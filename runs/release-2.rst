@@ -99,4 +99,11 @@ input changed and no stage ran again):
 - ``make -j3 signoff-eco checks-eco SIGNOFF_FLAGS=--record`` continued the ECO revision
   from its fill stage.
 
-Neither had ended when this record was written, and their results are not in it.
+The base's ``--release`` sign-off at e594387 ended (2733.16 s 9461288 kB)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+so the base of release 1.1, as built by release-2's clean command, is signed off at
+e594387. The ECO tail had not ended when this record was written, and its results are not
+in it; the ECO and metal-only revisions are not signed off.

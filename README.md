@@ -39,7 +39,8 @@ What has run for it, all on commits after 3abc4cb with the RTL of 192f26c:
   equivalence, rtl, gate simulation and mutants among them. The rows were removed
   (dc6f793) and the figure renewed by sign-off's `--record` (e594387). A `--release`
   sign-off of the same base database and the ECO revision's remaining stages were
-  started after it; their results are not recorded yet ([release-2](runs/release-2.rst)).
+  started after it. The base's `--release` run at e594387 ended **SIGNOFF PASS** (29
+  passed); the ECO tail's results are not recorded ([release-2](runs/release-2.rst)).
   The metal-only revision was not built in this run.
 - Development builds before it: the base with spare cells (place-4, cts-7, route-7,
   signoff-6), the I/O ECO on it (eco-7: SIGNOFF OPEN with only the then-open slew pins,
