@@ -93,7 +93,11 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 estimate_parasitics -placement
-repair_design
+# The repair works to 10% below the slew and capacitance limits, as the base's repairs at
+# placement and global route do: without the margin, the net from the input buffer of a moved
+# dictionary port to its load in the north half met 320 ps here and reached 324.7 ps once
+# routed (release-3).
+repair_design -slew_margin 10 -cap_margin 10
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
