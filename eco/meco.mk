@@ -59,9 +59,10 @@ meco-bench-ci: $(MECO_DIR)/src/patch.log
 # of tb/ and model/ as they stand, without the patch, on the databases of MECO_UNPATCHED_CONFIG
 # (by default dgu_meco's: the patched synthesis and the final netlist). The design file is a
 # copy of that configuration's with the bench and model taken from tb/ and model/. The bench's
-# RETRIES check must fail: the target passes only when a gate-simulation log holds
-# "RETRIES expected", and prints those lines. With MECO_UNPATCHED_CONFIG=signoff/dgu_eco.toml
-# (RETRIES as the unpatched bench expects) it finds none and fails.
+# RETRIES check must fail: the target passes only when a gate-simulation log of the final
+# netlist holds an "ERROR ... RETRIES expected" line and every item that sign-off fails names
+# RETRIES, and prints those lines. With MECO_UNPATCHED_CONFIG=signoff/dgu_eco.toml (RETRIES as
+# the unpatched bench expects) it finds none and fails.
 MECO_UNPATCHED_CONFIG ?= $(MECO_CONFIG)
 MECO_UNPATCHED_DIR := build/meco-unpatched
 .PHONY: meco-unpatched
@@ -78,7 +79,12 @@ meco-unpatched: $(MECO_DIR)/src/patch.log
 	    --out $(MECO_UNPATCHED_DIR)/signoff > $(MECO_UNPATCHED_DIR)/signoff.log 2>&1; \
 	    echo "signoff exit status $$?" >> $(MECO_UNPATCHED_DIR)/signoff.log; \
 	    cat $(MECO_UNPATCHED_DIR)/signoff.log
-	@grep -rl "RETRIES expected" $(MECO_UNPATCHED_DIR)/signoff > $(MECO_UNPATCHED_DIR)/retries_logs.txt \
-	    || { echo "meco-unpatched: FAIL, no gate-simulation log holds a RETRIES miss"; exit 1; }
-	@echo "meco-unpatched: logs with a RETRIES miss:"; \
-	    while read -r log; do echo "$$log"; grep -m 3 "RETRIES expected" "$$log"; done < $(MECO_UNPATCHED_DIR)/retries_logs.txt
+	@ls $(MECO_UNPATCHED_DIR)/signoff/gatesim/final/run.*.log > /dev/null 2>&1 \
+	    || { echo "meco-unpatched: FAIL, no gate-simulation log of the final netlist"; exit 1; }
+	@grep -l "^ERROR .*RETRIES expected" $(MECO_UNPATCHED_DIR)/signoff/gatesim/final/run.*.log \
+	    > $(MECO_UNPATCHED_DIR)/retries_logs.txt \
+	    || { echo "meco-unpatched: FAIL, no gate-simulation log of the final netlist holds a RETRIES miss"; exit 1; }
+	@! grep -E "^ +fail " $(MECO_UNPATCHED_DIR)/signoff.log | grep -v "RETRIES expected" \
+	    || { echo "meco-unpatched: FAIL, the gate simulation failed on more than RETRIES"; exit 1; }
+	@echo "meco-unpatched: final-netlist logs with a RETRIES miss:"; \
+	    while read -r log; do echo "$$log"; grep -m 3 "^ERROR .*RETRIES expected" "$$log"; done < $(MECO_UNPATCHED_DIR)/retries_logs.txt
