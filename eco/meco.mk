@@ -66,7 +66,7 @@ meco-bench-ci: $(MECO_DIR)/src/patch.log
 MECO_UNPATCHED_CONFIG ?= $(MECO_CONFIG)
 MECO_UNPATCHED_DIR := build/meco-unpatched
 .PHONY: meco-unpatched
-meco-unpatched: $(MECO_DIR)/src/patch.log
+meco-unpatched: $(MECO_DIR)/src/patch.log $(MECO_DIR)/6_final.odb $(MECO_DIR)/synth/1_synth.v
 	@rm -rf $(MECO_UNPATCHED_DIR) && mkdir -p $(MECO_UNPATCHED_DIR)
 	@design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' $(MECO_UNPATCHED_CONFIG)); \
 	    test -n "$$design" || { echo "meco-unpatched: no design line in $(MECO_UNPATCHED_CONFIG)"; exit 1; }; \
