@@ -18,34 +18,34 @@ dgu,wire_length_um,464830
 dgu_eco,bench_conflict_free_latency_cycles,12
 dgu_eco,bench_conflict_free_values_per_lane_cycle,1
 dgu_eco,bench_cycles,7276
-dgu_eco,cell_area_um2,7336.61
+dgu_eco,cell_area_um2,7392.54
 dgu_eco,core_area_um2,25608.7
 dgu_eco,die_area_um2,26606.2
-dgu_eco,eco_changed_pct,0.537846
+dgu_eco,eco_changed_pct,0.56502
 dgu_eco,excepted_endpoints,13624
 dgu_eco,exceptions,19
-dgu_eco,hold_slack_ns,0.006556
+dgu_eco,hold_slack_ns,0.010531
 dgu_eco,max_delays_ns,11
 dgu_eco,period_ns,1
-dgu_eco,power_mw,62.7614
-dgu_eco,setup_slack_ns,0.00293
+dgu_eco,power_mw,62.7962
+dgu_eco,setup_slack_ns,0.020448
 dgu_eco,synth_cells,47626
 dgu_eco,timed_endpoints,35196
-dgu_eco,wire_length_um,473374
+dgu_eco,wire_length_um,474712
 dgu_meco,bench_conflict_free_latency_cycles,12
 dgu_meco,bench_conflict_free_values_per_lane_cycle,1
 dgu_meco,bench_cycles,7276
-dgu_meco,cell_area_um2,7336.61
+dgu_meco,cell_area_um2,7392.54
 dgu_meco,core_area_um2,25608.7
 dgu_meco,die_area_um2,26606.2
-dgu_meco,eco_changed_pct,0.00170745
+dgu_meco,eco_changed_pct,0.00169168
 dgu_meco,excepted_endpoints,13624
 dgu_meco,exceptions,19
-dgu_meco,hold_slack_ns,0.006649
+dgu_meco,hold_slack_ns,0.01056
 dgu_meco,max_delays_ns,11
 dgu_meco,period_ns,1
-dgu_meco,power_mw,62.7616
-dgu_meco,setup_slack_ns,0.002932
+dgu_meco,power_mw,62.7963
+dgu_meco,setup_slack_ns,0.020448
 dgu_meco,synth_cells,47598
-dgu_meco,timed_endpoints,35196
-dgu_meco,wire_length_um,473554
+dgu_meco,timed_endpoints,35190
+dgu_meco,wire_length_um,474900
