@@ -60,6 +60,13 @@ meco-1        ecebb4b  final      +2.9     0        +6.6     0        0      7,3
 place-5       639d292  placement  +20.0    0        n/a      0        n/a    13,703    `place-5.rst <place-5.rst>`_
 place-5       639d292  CTS        +8.5     0        +14.7    n/a      n/a    14,229    `place-5.rst <place-5.rst>`_
 place-5       639d292  global     +0.7     0        +19.4    0        n/a    14,541    `place-5.rst <place-5.rst>`_
+release-2     18984b4  final      +26.4    0        +10.5    0        0      7,390     `release-2.rst <release-2.rst>`_
+release-3     63128f3  final      +26.4    0        +10.5    0        0      7,390     `release-3.rst <release-3.rst>`_
+release-3     63128f3  ECO final  +21.1    0        +10.5    0        0      7,392     `release-3.rst <release-3.rst>`_
+release-3     63128f3  metal      +21.1    0        +10.6    0        0      7,392     `release-3.rst <release-3.rst>`_
+release-4     621c8ce  final      +26.4    0        +10.5    0        0      7,390     `release-4.rst <release-4.rst>`_
+release-4     621c8ce  ECO final  +20.4    0        +10.5    0        0      7,393     `release-4.rst <release-4.rst>`_
+release-4     621c8ce  metal      +20.4    0        +10.6    0        0      7,393     `meco-3.rst <meco-3.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -87,3 +94,9 @@ and the meco-1 row above them its own final report.
 The place-5 rows are a scratch run of placement, the clock tree and global routing with the
 slew margin, from the scan-stitched database of the spare stage; their area is the design
 area that the stages report, SRAMs included.
+
+The release rows are sign-off's own figures in the clean builds of release 1.1 (release-2
+built the base only). Their ECO and metal-only rows are the I/O ECO and metal-only
+revisions' sign-off runs, on their own budgets; in release-3 both failed on one slew pin
+of the ECO, and in release-4 the ECO passed and the metal-only revision failed on its
+frozen M1 item alone.

@@ -9,8 +9,8 @@ hardened flat in ASAP7 at 1.0 GHz with eight lanes and ten `fakeram_256x64` SRAM
 
 ![base layout with spare cells](runs/final.png)
 
-Final database of the base of release 1.1 (run route-7, signoff-6), on the RTL of commit
-192f26c: SRAMs in green, channel keep-outs in blue, cell area per square micron in grey
+Final database of the base of release 1.1 (run release-4, commit 621c8ce), on the RTL of
+commit 192f26c: SRAMs in green, channel keep-outs in blue, cell area per square micron in grey
 with fillers and taps left out, pins in red, and the 42 spare cell groups in yellow.
 
 ## Status
@@ -20,76 +20,81 @@ with fillers and taps left out, pins in red, and the 42 spare cell groups in yel
 GDS and ended with SIGNOFF PASS for each ([release-1](runs/release-1.rst)). It stays
 buildable from that commit.
 
-**Release 1.1** is in progress and is **not signed off**. It ships three configurations:
+**Release 1.1** is commit 621c8ce, on the RTL of 192f26c. One `make -k -j3 signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit (run release-4) rebuilt its
+three configurations to GDS with their views and own checks and ran the three sign-offs in
+2 h 53 min on the 15-core machine ([release-4](runs/release-4.rst)):
 
-| Configuration | Database | RETRIES | Budgets of `sel_`, `dict_`, `val_` |
-|---|---|---|---|
-| `dgu` (`signoff/dgu.toml`) | the base, rebuilt with 714 spare cells | pending lanes not served | 550, 450, 400 ps |
-| `dgu_eco` (`signoff/dgu_eco.toml`) | the I/O ECO on that base | as the base | 650, 450, 500 ps |
-| `dgu_meco` (`signoff/dgu_meco.toml`) | a metal-only change on `dgu_eco` | cycles with a lane not served | 650, 450, 500 ps |
+| Configuration | Database | RETRIES | Budgets of `sel_`, `dict_`, `val_` | `signoff run --release` |
+|---|---|---|---|---|
+| `dgu` (`signoff/dgu.toml`) | the base, rebuilt with 714 spare cells | pending lanes not served | 550, 450, 400 ps | **SIGNOFF PASS** |
+| `dgu_eco` (`signoff/dgu_eco.toml`) | the I/O ECO on that base | as the base | 650, 450, 500 ps | **SIGNOFF PASS** |
+| `dgu_meco` (`signoff/dgu_meco.toml`) | a metal-only change on `dgu_eco` | arbitration cycles with a lane not served | 650, 450, 500 ps | **SIGNOFF FAIL**, on the frozen M1 item alone |
 
-What has run for it, all on commits after 3abc4cb with the RTL of 192f26c:
+The base and the I/O ECO revision of release 1.1 are signed off. The metal-only revision
+is **not signed off**: every check passes except `frozen`, whose item `layer/M1` counts the
+M1 enclosures of the V1 vias that wire the spare gates' pins. It is listed in
+`signoff/pending` as a conflict between the frozen layers asked of the metal-only
+revision (M1 unchanged) and the kit, whose cell pins are on M1 ([meco-2](runs/meco-2.rst));
+without `--release` the same run ends SIGNOFF OPEN. Which cells, nets, masks and wire the
+change uses, and the slack of each changed net, are in [meco-3](runs/meco-3.rst).
+`make meco-unpatched` in the same build ran the unpatched bench on the metal-only
+revision's netlists and failed on RETRIES alone, as it must; with the ECO revision's
+databases in their place it failed to find a RETRIES miss, in a development build.
 
-- **Release run (release-2, from a clean clone of 18984b4)**: `make -j3 signoff
-  SIGNOFF_FLAGS=--release` rebuilt the base to GDS in 2 h 30 min and the I/O ECO through
-  its fifth route round, then stopped after 4 h 19 min because the base's sign-off ended
-  **SIGNOFF FAIL** on two record items: a pending slew row with no miss left under it (the
-  routed base now meets slew, worst 299.6 ps against 320 ps) and the recorded setup figure
-  (+26.4 ps against +5.2 ps recorded). Every other check of the base passed, DRC, LVS,
-  equivalence, rtl, gate simulation and mutants among them. The rows were removed
-  (dc6f793) and the figure renewed by sign-off's `--record` (e594387). A `--release`
-  sign-off of the same base database and the ECO revision's remaining stages were
-  started after it. The base's `--release` run at e594387 ended **SIGNOFF PASS** (29
-  passed); the ECO tail's results are not recorded ([release-2](runs/release-2.rst)).
-  The metal-only revision was not built in this run.
-- Development builds before it: the base with spare cells (place-4, cts-7, route-7,
-  signoff-6), the I/O ECO on it (eco-7: SIGNOFF OPEN with only the then-open slew pins,
-  `make check-arrival` within 2.24 ps at SS and 1.09 ps at FF), and the metal-only
-  revision (meco-1; the cut at the registers of meco-2 passes sign-off's rtl and equiv on
-  eco-7's database, and frozen fails only on M1, listed in `signoff/pending`,
-  [meco-2](runs/meco-2.rst)).
+Earlier clean builds of release 1.1: release-2 (slower machine; stopped at the base's
+sign-off on two record items) and release-3 (2 h 30 min; the ECO revision left one
+moved port net at 324.7 ps of slew, fixed by a repair margin in `flow/eco.tcl`)
+([release-2](runs/release-2.rst), [release-3](runs/release-3.rst)).
 
-The table gives signoff-6's figures, on a base built before the release run; release-2's
-base differs as its record states (setup +26.4 ps, hold +10.5 ps, 59,089 placed cells,
-7,389.7 um2, 466,143 um of wire, slew met).
+Targets of the three revisions, from sign-off's figures in release-4 unless the run column
+says otherwise (setup at SS in functional mode, hold at FF and SS):
 
-| Target | Limit | Base (release 1.1 build) | Runs |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +5.2 ps setup at SS in functional mode; shift mode +417.0 ps | signoff-6 |
-| hold, FF and SS, 8 ps uncertainty | slack >= 0 | +6.6 ps FF, +16.1 ps SS | signoff-6 |
-| clock skew, flops and SRAM clock pins | 80 ps | 57.1 ps; 63.2 ps SS (`make check-clock`, late arrivals) | signoff-6 |
-| port registers near the mean clock arrival | 50 ps | 34.0 ps | signoff-6 |
-| conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | signoff-6 |
-| conflict-free latency | <= 13 cycles | 12 | signoff-6 |
-| lanes | 6 to 10 | 8 | |
-| standard cells | about 50,000 (estimate) | 47,626 synthesized; 58,551 placed (7,334 um2), of which 714 spare cells | signoff-6, place-4 |
-| outline | rectangle 3:2, long edges west and east, 50% start; die at most 26,607 um2 | core 131.00 x 195.48 um, die 133.16 x 199.80 um (26,606 um2); 50.0% at floorplan, 56.6% final | signoff-6 |
-| scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`) shift through on the final netlist, spare flops included | `make check-scan`, signoff-6 |
-| SLVT share | <= 35% of cells | 18.9% | `make check-vt` |
-| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 464,830 um; no router marker, DRC and LVS pass | signoff-6 |
-| static IR drop at 2 mW per SRAM | <= 2% per rail | 1.01% | signoff-6 |
-| slew | Liberty's 320 ps | 324.8 ps, 7 pins over (signoff-6); met in release-2, worst 299.6 ps | signoff-6, release-2 |
-| power at the workload, TT | | 62.7 mW | signoff-6 |
-| hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes (late and early models within 3 ps) | signoff-6's database |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (electrical listed) | signoff-6 |
+| Target | Limit | Base `dgu` | I/O ECO `dgu_eco` | Metal-only `dgu_meco` | Runs |
+|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +26.4 ps; shift mode +416.3 ps | +20.4 ps; shift +416.3 ps | +20.4 ps; shift +416.2 ps | release-4 |
+| hold, FF and SS, 8 ps uncertainty | slack >= 0 | +10.5 ps FF, +15.6 ps SS | +10.5 ps FF, +15.8 ps SS | +10.6 ps FF, +17.0 ps SS | release-4 |
+| clock skew, flops and SRAM clock pins | 80 ps | 65.7 ps | 64.8 ps | 64.8 ps | release-4 |
+| port registers near the mean clock arrival | 50 ps | 40.2 ps | 39.5 ps | 39.5 ps | release-4 |
+| clock arrival against the base (MR-3) | 5 ps at SS and FF | | 1.53 ps SS, 0.84 ps FF | 1.53 ps SS, 0.84 ps FF | release-4, `make check-eco`, `make check-meco` |
+| cells changed against the base | 4% | | 0.565% (sign-off's figure) | 352 cells, 0.60% of the placed cells, with the I/O ECO's (own count); 0.0017% against `dgu_eco` (sign-off's figure) | release-4 |
+| conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | 1.000 | 1.000 | release-4 |
+| conflict-free latency | <= 13 cycles | 12 | 12 | 12 | release-4 |
+| lanes | 6 to 10 | 8 | 8 | 8 | |
+| standard cells | about 50,000 (estimate) | 47,626 synthesized; 59,089 placed (7,389.7 um2), 714 of them spare | 59,113 placed (7,392.5 um2) | 47,598 synthesized (patched RTL); cells as `dgu_eco` | release-4 |
+| outline | rectangle 3:2, long edges west and east, 50% start; die at most 26,607 um2 | core 131.00 x 195.48 um, die 133.16 x 199.80 um (26,606 um2); 50.0% at floorplan, 56.8% final | as the base | as the base | release-4 |
+| scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`) shift through the final netlist, spare flops included | 16 chains shift | 16 chains shift | release-4, `make check-scan` |
+| SLVT share | <= 35% of cells | 19.1% | 19.1% | 19.1% | release-4, `make check-vt` |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, 466,143 um; DRC and LVS pass | 474,712 um; DRC and LVS pass | 474,900 um (V1 to M5 changed); DRC and LVS pass | release-4 |
+| static IR drop at 2 mW per SRAM | <= 2% per rail | 1.01% | 1.01% | 1.01% | release-4 |
+| slew | Liberty's 320 ps | met | met | met | release-4 |
+| power at the workload, TT | | 62.7 mW | 62.8 mW | 62.8 mW | release-4 |
+| hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes | `make check-eco-views` passes | `make check-meco-views` passes | release-4 |
+| sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (frozen M1, pending) | release-4 |
 
-The static IR drop is analysed at 4.88 mW per SRAM, which is the 2.88 mW of each SRAM's
-Liberty view plus the 2 mW that the limits add on top, so it bounds the 2 mW of the target
-from above. `cells = 100000` in the limits is a ceiling at twice the estimate, not a
-planned size. The spare cells are counted apart from the synthesized cells, which stay the
-design's size (*Biak-DGU specification*, Spare cells).
+The ECO revisions are timed on their own budgets. The static IR drop is analysed at 4.88 mW
+per SRAM, which is the 2.88 mW of each SRAM's Liberty view plus the 2 mW that the limits add
+on top, so it bounds the 2 mW of the target from above. `cells = 100000` in the limits is a
+ceiling at twice the estimate, not a planned size. The spare cells are counted apart from
+the synthesized cells, which stay the design's size (*Biak-DGU specification*, Spare
+cells).
 
 ## Open items
 
-- Release 1.1 is not released: no `make signoff` from a clean clone has yet ended with
-  the three configurations signed off, and the run-time plan of five and a half hours
-  (MR-1) is not met by release-2's stage times (base detailed route 126 min, five ECO
-  route rounds 68 min with their checks) ([release-2](runs/release-2.rst)).
-- The metal-only revision's frozen check fails on M1: each V1 via that a spare's wiring
-  adds or removes carries an M1 enclosure, and the merged M1 mask changes by 52 small
-  enclosure areas (`make check-meco-masks`). The item stands in `signoff/pending`
-  ([meco-2](runs/meco-2.rst)). The evidence that the unpatched bench fails on RETRIES on
-  the metal-only netlist (`make meco-unpatched`) has not run on a release build.
+- `dgu_meco` is not signed off: with `--release` its sign-off fails on the frozen item
+  `layer/M1` alone. The plan holds M1 unchanged, but every spare gate's pin is on M1 and
+  each V1 via that wires one carries an M1 enclosure, so the merged M1 mask changes by 52
+  small enclosure areas (`make check-meco-masks`). The row stands in `signoff/pending`
+  ([meco-2](runs/meco-2.rst), [release-4](runs/release-4.rst)). A base whose spare pins
+  carry their V1 vias before the masks, so that a change moves only M2 and up, was not
+  tried.
+- The metal-only nets route in two rounds, not the one of the run-time plan (MR-1): the
+  first round's route has no router violation, and the marker check finds five corner
+  spacing markers on changed nets. The whole build took 2 h 53 min (release-4); on the
+  machine of release-2 the same stages took about twice as long.
+- The metal-only change reroutes one clock net (`clknet_4_4_0_u_arbiter.active_clock`),
+  whose wiring a new pin crosses; sign-off's clock_tree item of frozen and the arrival check
+  against the base pass ([meco-3](runs/meco-3.rst)).
 - The repairer's own threshold swap crashed on the routed base (signal 11 in the global
   router's callback); the repair stage swaps by `replace_cell` instead.
 - The I/O ECO's DEF round trip drops the dont_touch flag of the spare cells in `dgu_eco`.
@@ -106,7 +111,8 @@ design's size (*Biak-DGU specification*, Spare cells).
   the models leave out.
 - Sign-off's DRC runs the deck on 56 of the die's 280 windows in each run (`--seed` draws
   others) and leaves unjudged the markers in rules that the kit's stock blocks break too
-  (15 such rules, 71,702 markers, in signoff-6). Review runs with further seeds on the
+  (15 such rules; 71,431 markers in the base, 72,089 and 72,088 in the ECO and metal-only
+  revisions, in release-4). Review runs with further seeds on the
   release 1.0 databases passed ([drc-seeds](runs/drc-seeds.rst)).
 - The equivalence of RTL and netlist rests for one compare point (`cmp_lane_reg[11]`) on
   20,000 random cycles, not on a proof, and compares with `scan_en` at 0 only.
@@ -147,17 +153,19 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: bench, mutants and coverage, synthesis through placement with its setup checks, early sign-off, the floorplan check, and the patched bench on the patched RTL |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make model` | the Murphi models (outside CI); `make model-three-lanes` checks them at three lanes, in hours |
-| `make -j3 signoff` | every stage to GDS for the three configurations, the hand-off views, the project's own checks and the whole sign-off run of each, each run started as soon as its database is written (`make signoff-base`, `signoff-eco`, `signoff-meco` for one alone); `make stage-times` lists the wall time and memory of each stage |
+| `make -k -j3 signoff` | every stage to GDS for the three configurations, the hand-off views, the project's own checks and the whole sign-off run of each, each run started as soon as its database is written (`make signoff-base`, `signoff-eco`, `signoff-meco` for one alone); `-k` lets the other configurations finish when one sign-off fails; `make stage-times` lists the wall time and memory of each stage |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, late and early Liberty models and stand-alone SDC for each mode and corner, netlist, SPEF) in `build/views`, and the check of the Liberty models against the netlist and SPEF |
 | `make eco`, `make eco-views`, `make check-eco-views` | the ECO revision on the routed base (`flow/eco.tcl`, then `flow/eco_route.tcl` and `flow/eco_check.tcl` for each round, `flow/eco_fill.tcl`, `flow/eco_final.tcl`) in `build/dgu-eco`, its hand-off views with the ECO scripts in `build/views-eco`, and their check |
 | `make check-eco` | the clock arrival of every flop and SRAM clock pin against the base at SS and FF, the clock net capacitance against the base, and the skew, SLVT and scan checks on the ECO database |
 | `make meco-src`, `make meco-synth`, `make meco-bench` | the patched copy of RTL, model and bench (`eco/retries_conflict_cycles.patch`) in `build/dgu-meco/src`, its synthesis, and bench, mutants and coverage of `signoff/dgu_meco.toml` on it |
 | `make meco`, `make check-meco`, `make meco-views`, `make check-meco-views` | the metal-only revision on the ECO revision's final database (`flow/meco_patch.py` and `meco_patch.tcl` derive the patch and connect spare cells, `meco_route.tcl` and `meco_check.tcl` route the changed nets on V1 to M5, `meco_final.tcl`) in `build/dgu-meco`; its clock arrival, clock capacitance and change count against the base; its views with the patch and an apply note |
+| `make meco-unpatched` | sign-off's gate simulation of the unpatched bench and model (`tb/`, `model/`) on the metal-only revision's synthesized and final netlists; passes only when a final-netlist log holds a RETRIES miss and every failed item is one (with `MECO_UNPATCHED_CONFIG=signoff/dgu_eco.toml` it must fail); part of `make signoff` |
 | `make compare-builds REFERENCE_DIGESTS=runs/release-1.md5` | compares this build's databases, DEF, netlists, SPEF, GDS and views with release 1.0, file by file (`REFERENCE_BUILD=` another build folder instead); `make build-digests` writes the digest list of a build, and `make compare-builds-bad` shows that the comparison rejects wrong files |
 
 `build/` holds every result and is rebuilt from the committed files. A stage runs again
 when the content of its inputs changes. Detailed routing runs on 12 threads
 (`ROUTE_THREADS`), since its result depends on the count, and the ECO and metal-only routes
-too. The routing stage of the base took 143.5 minutes and 27.1 GB in route-7. Release 1.0's
-whole `make -j2 signoff` of two revisions took 5 hours 22 minutes on 15 cores
-([release-1](runs/release-1.rst)).
+too. The routing stage of the base took 63.5 minutes and 27.1 GB in release-4, and the whole
+`make -k -j3 signoff` of release 1.1's three revisions 2 hours 53 minutes on 15 cores
+([release-4](runs/release-4.rst)). Release 1.0's whole `make -j2 signoff` of two revisions
+took 5 hours 22 minutes on 15 cores ([release-1](runs/release-1.rst)).
