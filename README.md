@@ -23,7 +23,8 @@ buildable from that commit.
 **Release 1.1** is commit 621c8ce, on the RTL of 192f26c. One `make -k -j3 signoff
 SIGNOFF_FLAGS=--release` from a clean clone of that commit (run release-4) rebuilt its
 three configurations to GDS with their views and own checks and ran the three sign-offs in
-2 h 53 min on the 15-core machine ([release-4](runs/release-4.rst)):
+2 h 53 min on the 15-core machine ([release-4](runs/release-4.rst)). `.ci/run` with an empty
+HOME in a clean clone of 621c8ce passed (6 passed, 0 failed, 11 min).
 
 | Configuration | Database | RETRIES | Budgets of `sel_`, `dict_`, `val_` | `signoff run --release` |
 |---|---|---|---|---|
