@@ -129,7 +129,7 @@ signoff-meco: meco
 
 checks-base: check-floorplan check-clock check-vt check-scan check-x views .WAIT check-views
 checks-eco: check-eco eco-views .WAIT check-eco-views
-checks-meco: check-meco meco-views meco-unpatched .WAIT check-meco-views
+checks-meco: check-meco check-meco-masks meco-views meco-unpatched .WAIT check-meco-views
 
 # wall time and peak memory of each stage of the last build
 stage-times:

@@ -70,13 +70,13 @@ check-meco-patch-bad: $(MECO_DIR)/5_meco_patch.odb
 	fi
 
 # Detailed route of the changed nets with every other net held, then a rule check of the new
-# wiring. A second round routes again only the changed nets that the check marked, with the
-# other nets on their cells kept as fixed routing.
-MECO_ROUNDS ?= 2
+# wiring. A later round routes all changed nets again with the places that the checks before it
+# marked blocked (flow/meco_route.tcl).
+MECO_ROUNDS ?= 3
 
 $(MECO_DIR)/5_meco_route.odb: $(MECO_DIR)/meco_route.digest
 	@rm -f $(MECO_DIR)/5_meco_route_*.odb $(MECO_DIR)/5_meco_route_*.def $(MECO_DIR)/reports/meco_markers_*.txt \
-	    $(MECO_DIR)/meco_reroute_*.txt $(MECO_DIR)/meco_fixed_*.txt
+	    $(MECO_DIR)/meco_reroute_*.txt
 	@for round in $$(seq 1 $(MECO_ROUNDS)); do \
 	    echo "meco: $(PNR_FLOW)/meco_route.tcl round $$round ROUTE_THREADS=$(ROUTE_THREADS)"; \
 	    MECO_DIR=$(MECO_DIR) MECO_ROUND=$$round ROUTE_THREADS=$(ROUTE_THREADS) \
@@ -163,8 +163,10 @@ check-meco: check-meco-arrival report-meco-clock-caps report-meco-changes
 	$(CHECK_MAKE) check-scan CHECKPOINT_DIR=$(MECO_DIR) CHECK_DIR=$(MECO_CHECK_DIR)/scan SCAN_REPORT=$(SCAN_REPORT)
 
 # Merged masks of the frozen layers against the ECO revision's layout. Sign-off's frozen check
-# compares each net's shapes, and counts the M1 enclosure of a new or removed V1 via as an M1
-# change; this comparison shows whether the merged mask itself changes.
+# compares each net's shapes, and counts a V1 via that changes net, or a new one whose M1
+# enclosure lies inside its pin, as an M1 change; this comparison shows whether the merged mask
+# itself changes, and stands in for that item of sign-off (signoff/pending). It failed on the
+# metal-only revision of release 1.1 (52 M1 areas), before the pins kept their vias.
 MECO_FROZEN_LAYERS := V0,M1,V5,M6,V6,M7,V7,M8,V8,M9
 .PHONY: check-meco-masks
 check-meco-masks: $(MECO_START).gds $(MECO_DIR)/6_final.gds $(PNR_FLOW)/meco_masks.py

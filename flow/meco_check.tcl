@@ -16,6 +16,13 @@ set file [open $meco_dir/meco_route_nets.txt]
 set meco_nets [split [string trim [read $file]] \n]
 close $file
 
+# Nets left with one pin keep its V1 via with an M2 stub that the patch drew. They are checked
+# with the routed nets, but can't be routed again.
+set file [open $meco_dir/meco_stubs.txt]
+set stub_nets [split [string trim [read $file]] \n]
+close $file
+set meco_nets [concat $meco_nets $stub_nets]
+
 # tiles that the new wiring crosses
 # As for the I/O ECO, the checker runs on 20 um tiles with a 1 um overlap, only where a changed
 # net has a shape, since its memory grows with its area.
@@ -104,47 +111,21 @@ foreach line $lines {
 set marked [lsort -unique $marked]
 
 # nets of the next round
-# The changed nets in a marker are routed again. The router keeps no corner spacing to held
-# special wiring, and the markers lie between pin landings on one cell, so the other nets of
-# those nets' cells and the other nets of the markers are kept as fixed routing in the next
-# round. A net with a port is left held, since the router wires a port above its top layer.
+# The changed nets in a marker, for the record; the next round routes all changed nets again,
+# with the marked places blocked.
 set reroute [dict create]
+set stub_markers 0
 foreach marker $marked {
     foreach name [lrange $marker 6 end] {
-        if {$name in $meco_nets} {
+        if {$name in $stub_nets} {
+            incr stub_markers
+        } elseif {$name in $meco_nets} {
             dict set reroute $name 1
         }
     }
 }
-set fixed [dict create]
-set others {}
-foreach name [dict keys $reroute] {
-    foreach iterm [[$block findNet $name] getITerms] {
-        foreach other [[$iterm getInst] getITerms] {
-            if {[$other getNet] ne "NULL"} {
-                lappend others [$other getNet]
-            }
-        }
-    }
-}
-foreach marker $marked {
-    foreach name [lrange $marker 6 end] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            lappend others $net
-        }
-    }
-}
-foreach net $others {
-    if {[dict exists $reroute [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[llength [$net getBTerms]] > 0 || [$net getSigType] in {POWER GROUND}} continue
-    dict set fixed [$net getName] 1
-}
 set file [open $meco_dir/meco_reroute_$round.txt w]
 puts $file [join [dict keys $reroute] \n]
-close $file
-set file [open $meco_dir/meco_fixed_$round.txt w]
-puts $file [join [dict keys $fixed] \n]
 close $file
 
 set file [open $meco_dir/reports/meco_markers_$round.txt w]
@@ -152,7 +133,10 @@ foreach marker $marked {
     puts $file $marker
 }
 close $file
-puts "round $round: markers in the checked area: $total, on changed nets: [llength $marked], nets to route again: [dict size $reroute], to keep fixed: [dict size $fixed]"
+puts "round $round: markers in the checked area: $total, on changed nets: [llength $marked], nets to route again: [dict size $reroute]"
 foreach marker $marked {
     puts "  $marker"
+}
+if {$stub_markers > 0} {
+    error "$stub_markers markers on the M2 stubs of nets left with one pin"
 }

@@ -285,56 +285,267 @@ if {$changed > 0} {
 }
 note "cells added, moved, resized or removed: 0"
 
-# wiring over the new pins
-# A spare's output was open in the base, so its routing may cross that pin where the router must
-# place the pin's via. Each unchanged net with an M2 wire or a V1 cut within one M2 pitch of
-# such a pin is routed again with the changed nets.
-set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
-set pin_boxes {}
-foreach iterm $opened {
-    set box [$iterm getBBox]
-    lappend pin_boxes [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
-        [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+# pin landings
+# Each pin of a changed net keeps the V1 via that it had in the start, on whichever net it is now.
+# A pin that had no net in the start (a spare's output, or a tie-high cell's once it is used) gets
+# a V1 via whose M1 enclosure lies inside the pin, on an M2 track. Each landing carries an M2
+# shape of the layer's minimum area along its track (the via's enclosure and a 10 nm extension to
+# one side), since the router may stack a V2 via on it and treats it as a pin. The extension
+# follows the M2 that the via had in the start; where that is shorter, and at a new pin, it goes
+# to a side that is clear of the M2 shapes that stay (end-to-end 31 nm, side spacing 18 nm). A new
+# pin's via is also clear of the V1 cuts that stay (18 nm); among such places, one with no M2 on
+# the tracks beside it, then the one nearest the pin's middle, is taken.
+set via_boxes [via12_boxes]
+set m2_layer [[ord::get_db_tech] findLayer M2]
+set m2_grid [$block findTrackGrid $m2_layer]
+if {$m2_grid eq "NULL"} {
+    error "no M2 tracks in the start database"
+}
+set m2_tracks [lsort -integer -unique [$m2_grid getGridY]]
+set pitch [$m2_layer getPitch]
+lassign [dict get $via_boxes M2] m2_x1 m2_y1 m2_x2 m2_y2
+set extension [landing_extension]
+
+# shapes that stay, near the changed nets' pins, in buckets of 1 um
+set bucket $dbu
+set reach [expr {$dbu / 4}]
+set buckets [dict create]
+foreach name [dict keys $touched] {
+    foreach iterm [[dict get $touched $name] getITerms] {
+        set box [$iterm getBBox]
+        for {set bx [expr {([$box xMin] - $reach) / $bucket}]} {$bx <= ([$box xMax] + $reach) / $bucket} {incr bx} {
+            for {set by [expr {([$box yMin] - $reach) / $bucket}]} {$by <= ([$box yMax] + $reach) / $bucket} {incr by} {
+                dict set buckets $bx,$by 1
+            }
+        }
+    }
+}
+set near [dict create M2 {} V1 {}]
+proc keep_near {layer box net} {
+    global near buckets bucket
+    if {$layer ni {M2 V1}} return
+    lappend box $net
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+        for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+            if {[dict exists $buckets $bx,$by]} {
+                dict lappend near $layer $box
+                return
+            }
+        }
+    }
+}
+proc keep_via_near {via x y net} {
+    foreach box [$via getBoxes] {
+        keep_near [[$box getTechLayer] getName] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]] $net
+    }
 }
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-    set crossing 0
+    foreach special [$net getSWires] {
+        foreach sbox [$special getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                keep_via_near $via {*}[$sbox getViaXY] [$net getName]
+            } else {
+                keep_near [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] [$net getName]
+            }
+        }
+    }
+    if {[$net getWire] eq "NULL"} continue
+    # Of a changed net, only the V1 vias stay, as landings or stubs.
+    set changed [dict exists $touched [$net getName]]
     $itr begin [$net getWire]
-    while {!$crossing && [$itr getNextPath $path]} {
+    while {[$itr getNextPath $path]} {
         while {[$itr getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
-                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
-            } elseif {[[$shape getTechLayer] getName] ne "M2"} {
-                continue
-            }
-            foreach box $pin_boxes {
-                lassign $box x1 y1 x2 y2
-                if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
-                    set crossing 1
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
                 }
+                if {$changed && [[$via getBottomLayer] getName] ne "M1"} continue
+                keep_via_near $via {*}[$shape getViaXY] [$net getName]
+            } elseif {!$changed} {
+                keep_near [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] [$net getName]
             }
-            if {$crossing} break
         }
     }
-    if {!$crossing} continue
-    set outside [fixed_layers $net]
-    if {[llength $outside] > 0} {
-        note "net [$net getName] crosses a new pin but has wiring on [join $outside {, }], so it stays"
-    } else {
-        note "net [$net getName] crosses a new pin and is routed again"
-        touch $net
+}
+proc overlaps {boxes box grow_x grow_y {net ""} {self ""}} {
+    lassign $box a1 b1 a2 b2
+    set count 0
+    foreach other $boxes {
+        if {$net ne "" && [lindex $other 4] eq $net} continue
+        if {[lrange $other 0 3] eq $self} continue
+        lassign $other x1 y1 x2 y2
+        if {$x1 < $a2 + $grow_x && $x2 > $a1 - $grow_x && $y1 < $b2 + $grow_y && $y2 > $b1 - $grow_y} {
+            incr count
+        }
+    }
+    return $count
+}
+# Shapes that stand diagonally to a box, closer than the corner spacing in both directions.
+proc corners_near {boxes box spacing {net ""} {self ""}} {
+    lassign $box a1 b1 a2 b2
+    set count 0
+    foreach other $boxes {
+        if {$net ne "" && [lindex $other 4] eq $net} continue
+        if {[lrange $other 0 3] eq $self} continue
+        lassign $other x1 y1 x2 y2
+        set dx [expr {max($x1 - $a2, $a1 - $x2)}]
+        set dy [expr {max($y1 - $b2, $b1 - $y2)}]
+        if {$dx >= 0 && $dy >= 0 && $dx < $spacing && $dy < $spacing} {
+            incr count
+        }
+    }
+    return $count
+}
+proc landing_m2 {x y side} {
+    return [landing_box $x $y $side]
+}
+# sides to which a landing's M2 can extend clear of other nets' shapes that stay and of the
+# landings taken (M2 corner spacing 20 nm); shapes of the landing's own net don't count
+proc clear_sides {x y net} {
+    global near via_boxes
+    set own [shift_box [dict get $via_boxes M2] $x $y]
+    set sides {}
+    foreach side {right left} {
+        set box [landing_m2 $x $y $side]
+        if {[overlaps [dict get $near M2] $box 31 18 $net $own] == 0 && [corners_near [dict get $near M2] $box 20 $net $own] == 0} {
+            lappend sides $side
+        }
+    }
+    return $sides
+}
+
+set new_landings [dict create]
+set unlanded {}
+foreach iterm $opened {
+    set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[llength [pin_rects $iterm M2]] > 0} {
+        note "new pin $key has its own M2 shape and V1 via"
+        continue
+    }
+    set rects [pin_m1_rects $iterm]
+    set best ""
+    foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        foreach y $m2_tracks {
+            if {$y < $y1 || $y > $y2} continue
+            if {![box_inside $rects [shift_box [dict get $via_boxes M1] $x $y]]} continue
+            set m2 [shift_box [dict get $via_boxes M2] $x $y]
+            set v1 [shift_box [dict get $via_boxes V1] $x $y]
+            if {[overlaps [dict get $near M2] $m2 31 18] > 0 || [overlaps [dict get $near V1] $v1 18 18] > 0} continue
+            set sides [clear_sides $x $y [[$iterm getNet] getName]]
+            if {[llength $sides] == 0} continue
+            set beside [overlaps [dict get $near M2] $m2 31 [expr {$pitch + 9}]]
+            set box [$iterm getBBox]
+            set off [expr {abs(2 * $y - [$box yMin] - [$box yMax])}]
+            if {$best eq "" || $beside < [lindex $best 0] || ($beside == [lindex $best 0] && $off < [lindex $best 1])} {
+                set best [list $beside $off $x $y [lindex $sides 0]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        note "new pin $key: no clear landing inside the pin"
+        lappend unlanded $iterm
+        continue
+    }
+    lassign $best beside off x y side
+    dict set new_landings $key [list [list $x $y $side]]
+    dict lappend near M2 [concat [landing_m2 $x $y $side] [list [[$iterm getNet] getName]]]
+    dict lappend near V1 [concat [shift_box [dict get $via_boxes V1] $x $y] [list [[$iterm getNet] getName]]]
+    note [format "new pin %s: landing at %.3f %.3f, M2 to the %s, M2 shapes on the tracks beside it: %d" $key \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $side $beside]
+}
+if {[llength $unlanded] > 0} {
+    error "[llength $unlanded] new pins have no clear landing inside the pin"
+}
+
+# start vias of the changed nets, by pin
+# Each V1 via of a changed net lands on a pin of one of the changed nets' cells. Its place and the
+# side to which its M2 reached in the start are noted before the net's wiring is taken off.
+set pin_rects [dict create]
+set pin_nets [dict create]
+foreach name [dict keys $touched] {
+    foreach iterm [[dict get $touched $name] getITerms] {
+        dict set pin_rects [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [pin_m1_rects $iterm]
+        dict set pin_nets [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $name
+    }
+}
+set start_vias [dict create]
+set crowded 0
+foreach name [lsort [dict keys $touched]] {
+    set net [dict get $touched $name]
+    set m2_boxes {}
+    if {[$net getWire] ne "NULL"} {
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
+                    lappend m2_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+    }
+    foreach xy [net_via12s $net] {
+        lassign $xy x y
+        set found {}
+        dict for {key rects} $pin_rects {
+            if {[point_on $rects $x $y]} {
+                lappend found $key
+            }
+        }
+        if {[llength $found] != 1} {
+            error [format "V1 via of %s at %.3f %.3f lands on %d pins of the changed nets" $name \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $found]]
+        }
+        set left $x
+        set right $x
+        foreach box $m2_boxes {
+            lassign $box x1 y1 x2 y2
+            if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                set left [expr {min($left, $x1)}]
+                set right [expr {max($right, $x2)}]
+            }
+        }
+        set need [expr {$m2_x2 + $extension}]
+        set pin_net [dict get $pin_nets [lindex $found 0]]
+        set sides [clear_sides $x $y $pin_net]
+        if {$right - $x >= $need && "right" in $sides} {
+            set side right
+        } elseif {$x - $left >= $need && "left" in $sides} {
+            set side left
+        } elseif {[llength $sides] > 0} {
+            set side [lindex $sides 0]
+        } else {
+            set side [expr {$right - $x >= $need || $x - $left < $need ? "right" : "left"}]
+            incr crowded
+            note [format "V1 via of %s at %.3f %.3f: no side is clear for its M2, which goes to the %s" \
+                $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $side]
+        }
+        dict lappend near M2 [concat [landing_m2 $x $y $side] [list $pin_net]]
+        dict lappend start_vias [lindex $found 0] [list $x $y $side]
     }
 }
 
 # changed nets
 # Every net that gained or lost a pin is routed again whole, so its old wiring must lie on
-# M2 to M5, or the metal-only change would reach another mask.
+# M2 to M5, or the metal-only change would reach another mask. Its pins land as chosen above.
+# A net left with one pin, whose driver nothing reads any more, keeps that pin's V1 via with
+# its M2 shape as a stub, so that the M1 mask does not lose the via's enclosure.
 set route_nets {}
+set stub_nets {}
+set landings {}
 set outside 0
 foreach name [lsort [dict keys $touched]] {
     set net [dict get $touched $name]
@@ -350,11 +561,93 @@ foreach name [lsort [dict keys $touched]] {
     }
     if {$pins >= 2} {
         lappend route_nets $net
+        foreach iterm [$net getITerms] {
+            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $start_vias $key]} {
+                set source start
+                set places [dict get $start_vias $key]
+            } elseif {[dict exists $new_landings $key]} {
+                set source new
+                set places [dict get $new_landings $key]
+            } elseif {[llength [pin_rects $iterm M2]] > 0} {
+                # The cell draws this pin's V1 via and M2 itself, and the router reaches it on M2.
+                set source m2
+                set places {{- - -}}
+            } else {
+                error "pin $key of the changed net $name had no V1 via in the start and is not a new pin"
+            }
+            foreach place $places {
+                lassign $place x y side
+                set box [expr {$source eq "m2" ? {- - - -} : [landing_box $x $y $side]}]
+                lappend landings [list $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x $y {*}$box $source]
+            }
+        }
+    } else {
+        foreach iterm [$net getITerms] {
+            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $start_vias $key]} continue
+            foreach place [dict get $start_vias $key] {
+                lassign $place x y side
+                append_landing $net [list [list $x $y]] [landing_box $x $y $side]
+                lappend stub_nets $name
+                note [format "changed net %s keeps the V1 via of its one pin %s at %.3f %.3f, with its M2 to the %s" \
+                    $name $key [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $side]
+            }
+        }
     }
 }
 if {$outside > 0} {
     error "$outside changed nets have wiring outside M2 to M5"
 }
+# Landings of one net on one track closer than the M2 end-to-end spacing share one M2 shape, as
+# their vias shared a wire in the start.
+set tracks [dict create]
+set index 0
+foreach landing $landings {
+    lassign $landing name inst pin x y x1 y1 x2 y2 source
+    if {$source ne "m2"} {
+        dict lappend tracks $name,$y [list $x1 $x2 $index]
+    }
+    incr index
+}
+set joined 0
+dict for {track items} $tracks {
+    set group {}
+    set group_x2 ""
+    foreach item [concat [lsort -integer -index 0 $items] {{end end end}}] {
+        lassign $item x1 x2 index
+        if {$group ne "" && ($x1 eq "end" || $x1 - $group_x2 >= 31)} {
+            set left [lindex $landings [lindex $group 0] 5]
+            foreach member $group {
+                lset landings $member 5 $left
+                lset landings $member 7 $group_x2
+            }
+            if {[llength $group] > 1} {
+                incr joined [llength $group]
+            }
+            set group {}
+        }
+        if {$x1 eq "end"} break
+        if {$group eq ""} {
+            set group_x2 $x2
+        } else {
+            set group_x2 [expr {max($group_x2, $x2)}]
+        }
+        lappend group $index
+    }
+}
+note "landings that share an M2 shape with another of their net: $joined"
+
+set file [open $meco_dir/meco_stubs.txt w]
+puts $file [join [lsort -unique $stub_nets] \n]
+close $file
+set file [open $meco_dir/meco_landings.txt w]
+foreach landing $landings {
+    puts $file $landing
+}
+close $file
+note "pin landings: [llength $landings], of them new: [llength [lsearch -all -index 9 $landings new]], on pins with their own M2: [llength [lsearch -all -index 9 $landings m2]], with M2 past the start's on either side: $crowded"
+
 set file [open $meco_dir/meco_nets.txt w]
 foreach net $route_nets {
     puts $file [$net getName]

@@ -4,7 +4,7 @@ set round $::env(MECO_ROUND)
 set_thread_count $::env(ROUTE_THREADS)
 source [file dirname [info script]]/meco_common.tcl
 
-# design from the patch, or from the previous round with its fixed nets marked
+# design from the patch
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(PNR_VTS) {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -19,31 +19,19 @@ if {$round eq "final"} {
     exit
 }
 
-set previous [expr {$round - 1}]
-set fixed_names {}
-if {$round == 1} {
-    read_def $meco_dir/5_meco_patch.def
-} else {
-    set file [open $meco_dir/meco_fixed_$previous.txt]
-    set fixed_names [split [string trim [read $file]] \n]
-    close $file
-    write_def_wiring $meco_dir/5_meco_route_$previous.def $meco_dir/5_meco_route_${round}_start.def $fixed_names
-    read_def $meco_dir/5_meco_route_${round}_start.def
-    file delete $meco_dir/5_meco_route_${round}_start.def
-}
+# Every round routes all changed nets from the patch. Every other net is held as special wiring
+# below: the router neither checks against nor keeps a regular net's FIXED routing that it has no
+# guide for (a first try that kept the other nets of the changed cells so crossed one of them on
+# M3), and routing again only the marked nets, against the others' landings held as wiring, left
+# the router with violations that it can't mend and ran it out of memory.
+read_def $meco_dir/5_meco_patch.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # changed nets
-# The patch left every net that it created or whose pins it changed without wiring, and the
-# first round routes them all. A later round routes again the nets that the check of the
-# previous round chose, with the nets that it chose to keep as fixed routing.
-if {$round == 1} {
-    set file [open $meco_dir/meco_nets.txt]
-} else {
-    set file [open $meco_dir/meco_reroute_$previous.txt]
-}
+# The patch left every net that it created or whose pins it changed without wiring.
+set file [open $meco_dir/meco_nets.txt]
 set names [split [string trim [read $file]] \n]
 close $file
 set meco_nets {}
@@ -53,23 +41,15 @@ foreach name $names {
     if {$net eq "NULL"} {
         error "changed net $name is not in the design"
     }
-    if {$round == 1 && [$net getWire] ne "NULL"} {
-        error "changed net $name still has wiring"
-    }
     if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+        error "changed net $name still has wiring"
     }
     lappend meco_nets $net
     dict set routed $name 1
 }
-puts "round $round: changed nets to route: [llength $meco_nets], nets kept as fixed routing: [llength $fixed_names]"
-if {$round == 1} {
-    file copy -force $meco_dir/meco_nets.txt $meco_dir/meco_route_nets.txt
-    read_guides $meco_dir/5_meco_patch.guide
-} else {
-    write_route_guides $meco_nets $meco_dir/5_meco_route_$round.guide
-    read_guides $meco_dir/5_meco_route_$round.guide
-}
+puts "round $round: changed nets to route: [llength $meco_nets]"
+file copy -force $meco_dir/meco_nets.txt $meco_dir/meco_route_nets.txt
+read_guides $meco_dir/5_meco_patch.guide
 
 # fill out for the route
 # Fill carries only supply rails on M1, which the grid draws anyway, yet it is most of the
@@ -117,17 +97,12 @@ puts [format "routing area: %.1f %.1f to %.1f %.1f um" [expr {double($area_x1) /
 # As in the I/O ECO, the router would rip up routed nets near its markers, so each unchanged net
 # becomes a special net with the shapes of its own routing that fall in the area. Its routing is
 # detached and put back afterwards, unchanged. Nets without wiring are held too, or the router
-# wires a port that nothing inside reads. Fixed nets stay regular, so that the router keeps its
-# corner spacing to them as well.
+# wires a port that nothing inside reads.
 set held {}
 set held_shapes 0
 set clock_shapes {}
-set fixed [dict create]
-foreach name $fixed_names {
-    dict set fixed $name 1
-}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $routed [$net getName]] || [dict exists $fixed [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
     if {[$net getWire] eq "NULL"} {
         $net setSpecial
         lappend held $net NULL
@@ -213,15 +188,132 @@ foreach item $clock_shapes {
 }
 puts "clock neighbour obstructions: [llength $obstructions], left out beside changed pins: $skipped"
 
+# pin landings
+# Each pin of a changed net is taken off its net and stood in for by a port on the M2 shape of its
+# landing's V1 via, with the via's cut as an obstruction, so that the router reaches the pin only
+# there. The pins and the vias are put back after the route.
+set via_boxes [via12_boxes]
+set file [open $meco_dir/meco_landings.txt]
+set landing_lines [split [string trim [read $file]] \n]
+close $file
+set landings [dict create]
+foreach line $landing_lines {
+    lassign $line net_name inst_name pin_name x y x1 y1 x2 y2 source
+    dict lappend landings $inst_name/$pin_name [list $net_name $x $y [list $x1 $y1 $x2 $y2] $source]
+}
+set standins {}
+set ports [dict create]
+set port_count 0
+set cuts {}
+foreach net $meco_nets {
+    foreach iterm [$net getITerms] {
+        set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {![dict exists $landings $key]} {
+            error "pin $key of the changed net [$net getName] has no landing"
+        }
+        if {[lindex [dict get $landings $key] 0 4] eq "m2"} continue
+        foreach landing [dict get $landings $key] {
+            lassign $landing net_name x y box source
+            if {$net_name ne [$net getName]} {
+                error "the landing of $key is on $net_name, not on [$net getName]"
+            }
+            # one port for each M2 shape, shared by the landings on it
+            if {![dict exists $ports [$net getName] $box]} {
+                set port [odb::dbBTerm_create $net meco_landing_[incr port_count]]
+                if {$port eq "NULL"} {
+                    error "port meco_landing_$port_count could not be created"
+                }
+                $port setSigType SIGNAL
+                $port setIoType INOUT
+                set port_pin [odb::dbBPin_create $port]
+                odb::dbBox_create $port_pin [$tech findLayer M2] {*}$box
+                $port_pin setPlacementStatus FIRM
+                dict set ports [$net getName] $box $port
+            }
+            lappend cuts [odb::dbObstruction_create $block [$tech findLayer V1] {*}[shift_box [dict get $via_boxes V1] $x $y]]
+        }
+        set inst [$iterm getInst]
+        set keep [$inst isDoNotTouch]
+        set net_keep [$net isDoNotTouch]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch $keep
+        $net setDoNotTouch $net_keep
+        lappend standins [list $net $iterm [dict get $landings $key]]
+    }
+}
+set count 0
+dict for {name boxes} $ports {
+    incr count [dict size $boxes]
+}
+puts "round $round: pins stood in for by their landings: [llength $standins], ports: $count"
+
 # detailed route of the changed nets on M2 to M5
 # The layer range is stored in the database, and the router's checker later cuts off every port
 # above it, so the base's range is put back.
+# The router keeps no corner spacing to held wiring, so the checker may mark a changed net beside
+# a held one. A later round blocks each place that the checks of the rounds before it marked,
+# 20 nm round the marker on its layer, and routes all changed nets again.
+set marker_blocks {}
+set grow [expr {$dbu / 50}]
+for {set earlier 1} {$earlier < $round} {incr earlier} {
+    set file [open $meco_dir/reports/meco_markers_$earlier.txt]
+    set marker_lines [split [string trim [read $file]] \n]
+    close $file
+    foreach line $marker_lines {
+        lassign $line layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "marker on an unknown layer: $line"
+        }
+        lappend marker_blocks [odb::dbObstruction_create $block $layer \
+            [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+            [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+    }
+}
+puts "round $round: places of earlier rounds' markers blocked: [llength $marker_blocks]"
 set min_layer [$block getMinRoutingLayer]
 set max_layer [$block getMaxRoutingLayer]
 set_routing_layers -signal M2-M5
 detailed_route -output_drc $meco_dir/reports/meco_route_drc_$round.rpt -verbose 1
+foreach obstruction $marker_blocks {
+    odb::dbObstruction_destroy $obstruction
+}
 $block setMinRoutingLayer $min_layer
 $block setMaxRoutingLayer $max_layer
+
+# pins back on their nets, with the landings' V1 vias and M2 shapes
+dict for {name boxes} $ports {
+    dict for {box port} $boxes {
+        odb::dbBTerm_destroy $port
+    }
+}
+foreach cut $cuts {
+    odb::dbObstruction_destroy $cut
+}
+set shapes [dict create]
+foreach item $standins {
+    lassign $item net iterm places
+    set inst [$iterm getInst]
+    set keep [$inst isDoNotTouch]
+    set net_keep [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $keep
+    $net setDoNotTouch $net_keep
+    foreach place $places {
+        lassign $place net_name x y box source
+        dict lappend shapes [list [$net getName] $box] [list $x $y]
+    }
+}
+dict for {key places} $shapes {
+    lassign $key name box
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    append_landing $net $places $box
+}
 
 # held routing back, obstructions off
 foreach obstruction $obstructions {
