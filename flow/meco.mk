@@ -163,10 +163,9 @@ check-meco: check-meco-arrival report-meco-clock-caps report-meco-changes
 	$(CHECK_MAKE) check-scan CHECKPOINT_DIR=$(MECO_DIR) CHECK_DIR=$(MECO_CHECK_DIR)/scan SCAN_REPORT=$(SCAN_REPORT)
 
 # Merged masks of the frozen layers against the ECO revision's layout. Sign-off's frozen check
-# compares each net's shapes, and counts a V1 via that changes net, or a new one whose M1
-# enclosure lies inside its pin, as an M1 change; this comparison shows whether the merged mask
-# itself changes, and stands in for that item of sign-off (signoff/pending). It failed on the
-# metal-only revision of release 1.1 (52 M1 areas), before the pins kept their vias.
+# counts each new V1 via as an M1 change, also where its M1 enclosure lies inside its pin; this
+# comparison shows whether the merged mask itself changes (signoff/pending). It failed on the
+# metal-only revision of release 1.1 at 621c8ce (52 M1 areas), before the pins kept their vias.
 MECO_FROZEN_LAYERS := V0,M1,V5,M6,V6,M7,V7,M8,V8,M9
 .PHONY: check-meco-masks
 check-meco-masks: $(MECO_START).gds $(MECO_DIR)/6_final.gds $(PNR_FLOW)/meco_masks.py

@@ -41,11 +41,11 @@ dgu_meco,die_area_um2,26606.2
 dgu_meco,eco_changed_pct,0.00169168
 dgu_meco,excepted_endpoints,13624
 dgu_meco,exceptions,19
-dgu_meco,hold_slack_ns,0.01056
+dgu_meco,hold_slack_ns,0.010588
 dgu_meco,max_delays_ns,11
 dgu_meco,period_ns,1
-dgu_meco,power_mw,62.7963
+dgu_meco,power_mw,62.7965
 dgu_meco,setup_slack_ns,0.020448
 dgu_meco,synth_cells,47598
 dgu_meco,timed_endpoints,35190
-dgu_meco,wire_length_um,474900
+dgu_meco,wire_length_um,474906
