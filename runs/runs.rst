@@ -67,6 +67,10 @@ release-3     63128f3  metal      +21.1    0        +10.6    0        0      7,3
 release-4     621c8ce  final      +26.4    0        +10.5    0        0      7,390     `release-4.rst <release-4.rst>`_
 release-4     621c8ce  ECO final  +20.4    0        +10.5    0        0      7,393     `release-4.rst <release-4.rst>`_
 release-4     621c8ce  metal      +20.4    0        +10.6    0        0      7,393     `meco-3.rst <meco-3.rst>`_
+meco-4        7772de9  metal      +20.4    0        +10.6    0        0      7,393     `meco-4.rst <meco-4.rst>`_
+release-5     7772de9  final      +26.4    0        +10.5    0        0      7,390     `release-5.rst <release-5.rst>`_
+release-5     7772de9  ECO final  +20.4    0        +10.5    0        0      7,393     `release-5.rst <release-5.rst>`_
+release-5     7772de9  metal      +20.4    0        +10.6    0        0      7,393     `meco-4.rst <meco-4.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC

@@ -9,7 +9,7 @@ hardened flat in ASAP7 at 1.0 GHz with eight lanes and ten `fakeram_256x64` SRAM
 
 ![base layout with spare cells](runs/final.png)
 
-Final database of the base of release 1.1 (run release-4, commit 621c8ce), on the RTL of
+Final database of the base of release 1.1 (run release-4, commit 621c8ce; release-5 at 7772de9 rebuilt the same base), on the RTL of
 commit 192f26c: SRAMs in green, channel keep-outs in blue, cell area per square micron in grey
 with fillers and taps left out, pins in red, and the 42 spare cell groups in yellow.
 
@@ -20,11 +20,13 @@ with fillers and taps left out, pins in red, and the 42 spare cell groups in yel
 GDS and ended with SIGNOFF PASS for each ([release-1](runs/release-1.rst)). It stays
 buildable from that commit.
 
-**Release 1.1** is commit 621c8ce, on the RTL of 192f26c. One `make -k -j3 signoff
-SIGNOFF_FLAGS=--release` from a clean clone of that commit (run release-4) rebuilt its
+**Release 1.1** is commit 7772de9, on the RTL of 192f26c. One `make -k -j3 signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit (run release-5) rebuilt its
 three configurations to GDS with their views and own checks and ran the three sign-offs in
-2 h 53 min on the 15-core machine ([release-4](runs/release-4.rst)). `.ci/run` with an empty
-HOME in a clean clone of 621c8ce passed (6 passed, 0 failed, 11 min).
+2 h 48 min on the 15-core machine ([release-5](runs/release-5.rst)). The commits after it
+change records and documents only: the pending row's reason (7772de9 read the frozen M1
+item as a fault of sign-off; the run showed otherwise, see below) and the metal-only
+revision's record figures, renewed by a development run within sign-off's 2%.
 
 | Configuration | Database | RETRIES | Budgets of `sel_`, `dict_`, `val_` | `signoff run --release` |
 |---|---|---|---|---|
@@ -33,45 +35,49 @@ HOME in a clean clone of 621c8ce passed (6 passed, 0 failed, 11 min).
 | `dgu_meco` (`signoff/dgu_meco.toml`) | a metal-only change on `dgu_eco` | arbitration cycles with a lane not served | 650, 450, 500 ps | **SIGNOFF FAIL**, on the frozen M1 item alone |
 
 The base and the I/O ECO revision of release 1.1 are signed off. The metal-only revision
-is **not signed off**: every check passes except `frozen`, whose item `layer/M1` counts the
-M1 enclosures of the V1 vias that wire the spare gates' pins. It is listed in
-`signoff/pending` as a conflict between the frozen layers asked of the metal-only
-revision (M1 unchanged) and the kit, whose cell pins are on M1 ([meco-2](runs/meco-2.rst));
-without `--release` the same run ends SIGNOFF OPEN. Which cells, nets, masks and wire the
-change uses, and the slack of each changed net, are in [meco-3](runs/meco-3.rst).
-`make meco-unpatched` in the same build ran the unpatched bench on the metal-only
-revision's netlists and failed on RETRIES alone, as it must; with the ECO revision's
-databases in their place it failed to find a RETRIES miss, in a development build.
+is **not signed off**: every check passes except `frozen`, whose item `layer/M1` counts
+eight new V1 vias, one on each spare output that the change uses. Those outputs had no net
+in the base and so no via; each new via's M1 enclosure lies inside its pin, and every other
+pin of the change keeps the via that it had, so the merged M1 mask is unchanged (`make
+check-meco-masks` passes, in `make signoff`), but sign-off counts a new VIA12 as M1 wiring.
+The row stands in `signoff/pending`; without `--release` the same run ends SIGNOFF OPEN.
+Which cells, landings, nets, masks and wire the change uses, and the slack of each changed
+net, are in [meco-4](runs/meco-4.rst). `make meco-unpatched` in the same build ran the
+unpatched bench on the metal-only revision's netlists and failed on RETRIES alone, as it
+must; with the ECO revision's databases in their place it failed to find a RETRIES miss,
+in a development build (meco-3).
 
 Earlier clean builds of release 1.1: release-2 (slower machine; stopped at the base's
-sign-off on two record items) and release-3 (2 h 30 min; the ECO revision left one
-moved port net at 324.7 ps of slew, fixed by a repair margin in `flow/eco.tcl`)
-([release-2](runs/release-2.rst), [release-3](runs/release-3.rst)).
+sign-off on two record items), release-3 (2 h 30 min; the ECO revision left one moved port
+net at 324.7 ps of slew, fixed by a repair margin in `flow/eco.tcl`) and release-4 (commit
+621c8ce, 2 h 53 min; base and ECO SIGNOFF PASS, metal-only FAIL on 27 frozen M1 changes
+on 26 nets, with the M1 mask changed by 52 enclosure areas) ([release-2](runs/release-2.rst),
+[release-3](runs/release-3.rst), [release-4](runs/release-4.rst)).
 
-Targets of the three revisions, from sign-off's figures in release-4 unless the run column
+Targets of the three revisions, from sign-off's figures in release-5 unless the run column
 says otherwise (setup at SS in functional mode, hold at FF and SS):
 
 | Target | Limit | Base `dgu` | I/O ECO `dgu_eco` | Metal-only `dgu_meco` | Runs |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +26.4 ps; shift mode +416.3 ps | +20.4 ps; shift +416.3 ps | +20.4 ps; shift +416.2 ps | release-4 |
-| hold, FF and SS, 8 ps uncertainty | slack >= 0 | +10.5 ps FF, +15.6 ps SS | +10.5 ps FF, +15.8 ps SS | +10.6 ps FF, +17.0 ps SS | release-4 |
-| clock skew, flops and SRAM clock pins | 80 ps | 65.7 ps | 64.8 ps | 64.8 ps | release-4 |
-| port registers near the mean clock arrival | 50 ps | 40.2 ps | 39.5 ps | 39.5 ps | release-4 |
-| clock arrival against the base (MR-3) | 5 ps at SS and FF | | 1.53 ps SS, 0.84 ps FF | 1.53 ps SS, 0.84 ps FF | release-4, `make check-eco`, `make check-meco` |
-| cells changed against the base | 4% | | 0.565% (sign-off's figure) | 352 cells, 0.60% of the placed cells, with the I/O ECO's (own count); 0.0017% against `dgu_eco` (sign-off's figure) | release-4 |
-| conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | 1.000 | 1.000 | release-4 |
-| conflict-free latency | <= 13 cycles | 12 | 12 | 12 | release-4 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +26.4 ps; shift mode +416.3 ps | +20.4 ps; shift +416.3 ps | +20.4 ps; shift +416.0 ps | release-5 |
+| hold, FF and SS, 8 ps uncertainty | slack >= 0 | +10.5 ps FF, +15.6 ps SS | +10.5 ps FF, +15.8 ps SS | +10.6 ps FF, +16.1 ps SS | release-5 |
+| clock skew, flops and SRAM clock pins | 80 ps | 65.7 ps | 64.8 ps | 64.8 ps | release-5 |
+| port registers near the mean clock arrival | 50 ps | 40.2 ps | 39.5 ps | 39.5 ps | release-5 |
+| clock arrival against the base (MR-3) | 5 ps at SS and FF | | 1.53 ps SS, 0.84 ps FF | 1.53 ps SS, 0.84 ps FF | release-5, `make check-eco`, `make check-meco` |
+| cells changed against the base | 4% | | 0.565% (sign-off's figure) | 352 cells, 0.60% of the placed cells, with the I/O ECO's (own count); 0.0017% against `dgu_eco` (sign-off's figure) | release-5 |
+| conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | 1.000 | 1.000 | release-5 |
+| conflict-free latency | <= 13 cycles | 12 | 12 | 12 | release-5 |
 | lanes | 6 to 10 | 8 | 8 | 8 | |
-| standard cells | about 50,000 (estimate) | 47,626 synthesized; 59,089 placed (7,389.7 um2), 714 of them spare | 59,113 placed (7,392.5 um2) | 47,598 synthesized (patched RTL); cells as `dgu_eco` | release-4 |
-| outline | rectangle 3:2, long edges west and east, 50% start; die at most 26,607 um2 | core 131.00 x 195.48 um, die 133.16 x 199.80 um (26,606 um2); 50.0% at floorplan, 56.8% final | as the base | as the base | release-4 |
-| scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`) shift through the final netlist, spare flops included | 16 chains shift | 16 chains shift | release-4, `make check-scan` |
-| SLVT share | <= 35% of cells | 19.1% | 19.1% | 19.1% | release-4, `make check-vt` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, 466,143 um; DRC and LVS pass | 474,712 um; DRC and LVS pass | 474,900 um (V1 to M5 changed); DRC and LVS pass | release-4 |
-| static IR drop at 2 mW per SRAM | <= 2% per rail | 1.01% | 1.01% | 1.01% | release-4 |
-| slew | Liberty's 320 ps | met | met | met | release-4 |
-| power at the workload, TT | | 62.7 mW | 62.8 mW | 62.8 mW | release-4 |
-| hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes | `make check-eco-views` passes | `make check-meco-views` passes | release-4 |
-| sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (frozen M1, pending) | release-4 |
+| standard cells | about 50,000 (estimate) | 47,626 synthesized; 59,089 placed (7,389.7 um2), 714 of them spare | 59,113 placed (7,392.5 um2) | 47,598 synthesized (patched RTL); cells as `dgu_eco` | release-5 |
+| outline | rectangle 3:2, long edges west and east, 50% start; die at most 26,607 um2 | core 131.00 x 195.48 um, die 133.16 x 199.80 um (26,606 um2); 50.0% at floorplan, 56.8% final | as the base | as the base | release-5 |
+| scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`) shift through the final netlist, spare flops included | 16 chains shift | 16 chains shift | release-5, `make check-scan` |
+| SLVT share | <= 35% of cells | 19.1% | 19.1% | 19.1% | release-5, `make check-vt` |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, 466,143 um; DRC and LVS pass | 474,712 um; DRC and LVS pass | 474,906 um (V1 to M5 changed; merged M1 mask unchanged); DRC and LVS pass | release-5 |
+| static IR drop at 2 mW per SRAM | <= 2% per rail | 1.01% | 1.01% | 1.01% | release-5 |
+| slew | Liberty's 320 ps | met | met | met | release-5 |
+| power at the workload, TT | | 62.7 mW | 62.8 mW | 62.8 mW | release-5 |
+| hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes | `make check-eco-views` passes | `make check-meco-views` passes | release-5 |
+| sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (frozen M1: 8 new vias on spare outputs, pending) | release-5 |
 
 The ECO revisions are timed on their own budgets. The static IR drop is analysed at 4.88 mW
 per SRAM, which is the 2.88 mW of each SRAM's Liberty view plus the 2 mW that the limits add
@@ -83,19 +89,19 @@ cells).
 ## Open items
 
 - `dgu_meco` is not signed off: with `--release` its sign-off fails on the frozen item
-  `layer/M1` alone. The plan holds M1 unchanged, but every spare gate's pin is on M1 and
-  each V1 via that wires one carries an M1 enclosure, so the merged M1 mask changes by 52
-  small enclosure areas (`make check-meco-masks`). The row stands in `signoff/pending`
-  ([meco-2](runs/meco-2.rst), [release-4](runs/release-4.rst)). A base whose spare pins
-  carry their V1 vias before the masks, so that a change moves only M2 and up, was not
-  tried.
+  `layer/M1` alone, on the eight new V1 vias of the spare outputs that the change uses
+  (their enclosures lie inside the pins; the merged M1 mask is unchanged). A base that
+  carries a V1 via and a minimum M2 stub on each spare output, on a net of its own, would
+  leave the change nothing new on M1; it needs the base rebuilt and a new release run, and
+  was not built. A trial in a scratch session (its script is not in the repository) placed
+  such stubs on the development base by the landing rules of `flow/meco_patch.tcl`: 526 of
+  the 546 free spare outputs found a clear place, and the router's checker then marked 53
+  places at the stubs, 32 of them against cells' own M2 pin shapes (the flops' scan
+  inputs), which those rules don't yet take in ([meco-4](runs/meco-4.rst)).
 - The metal-only nets route in two rounds, not the one of the run-time plan (MR-1): the
-  first round's route has no router violation, and the marker check finds five corner
-  spacing markers on changed nets. The whole build took 2 h 53 min (release-4); on the
-  machine of release-2 the same stages took about twice as long.
-- The metal-only change reroutes one clock net (`clknet_4_4_0_u_arbiter.active_clock`),
-  whose wiring a new pin crosses; sign-off's clock_tree item of frozen and the arrival check
-  against the base pass ([meco-3](runs/meco-3.rst)).
+  router keeps no corner spacing to the wiring that it holds, and the first round's check
+  finds one M3 corner-spacing marker beside a held net; the second round routes all
+  changed nets again with that place blocked and leaves none ([meco-4](runs/meco-4.rst)).
 - The repairer's own threshold swap crashed on the routed base (signal 11 in the global
   router's callback); the repair stage swaps by `replace_cell` instead.
 - The I/O ECO's DEF round trip drops the dont_touch flag of the spare cells in `dgu_eco`.
