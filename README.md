@@ -26,7 +26,9 @@ three configurations to GDS with their views and own checks and ran the three si
 2 h 48 min on the 15-core machine ([release-5](runs/release-5.rst)). The commits after it
 change records and documents only: the pending row's reason (7772de9 read the frozen M1
 item as a fault of sign-off; the run showed otherwise, see below) and the metal-only
-revision's record figures, renewed by a development run within sign-off's 2%.
+revision's record figures, renewed by a development run within sign-off's 2%. `.ci/run`
+with an empty HOME in a clean clone of 64a527a (the code of 7772de9) passed (6 passed, 0
+failed, 13 min).
 
 | Configuration | Database | RETRIES | Budgets of `sel_`, `dict_`, `val_` | `signoff run --release` |
 |---|---|---|---|---|
