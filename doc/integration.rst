@@ -288,7 +288,9 @@ Spare cells
 
 The base carries 42 groups of spare cells for later changes in metal (*Biak-DGU
 specification*, Spare cells). They stand in the netlists as instances named ``spare_NN_*``,
-with their inputs tied low and their outputs open. Their flops are on the scan chains and
+with their inputs tied low. A free gate or tie-high output drives a net of its own named
+``stub_<cell>_<pin>``, which carries only a V1 via and a short M2 shape for a later change in
+metal and which nothing reads; a few outputs with no room for such a stub are open. Their flops are on the scan chains and
 clocks of their domain, so the chain lengths in the netlist include them. A chip-level netlist
 check should treat them as unconnected logic.
 

@@ -484,8 +484,16 @@ Cells                                         Count Use
 ============================================= ===== =====================================
 
 All other cells are LVT.
-Every gate input is tied to the group's tie-low cell and every gate output is left open.
+Every gate input is tied to the group's tie-low cell, and no gate output drives a cell.
 Gates and tie cells are dont_touch, so that no repair, resizing or removal takes them.
+
+Every ASAP7 cell pin is on M1, and the V1 via that lands a wire on a pin draws an M1 enclosure of its own.
+A change that connected a bare spare output would therefore add shapes to the M1 mask, which a metal-only change must leave as it is.
+So after routing, ``flow/stubs.tcl`` gives each free spare output (the gates' and the tie-high cells') a V1 via whose M1 enclosure lies inside the pin, with an M2 shape of the layer's minimum area along its track.
+The via and shape are the wiring of a net of their own, ``stub_<cell>_<pin>``, which no cell reads.
+Each is placed clear of the wiring and of the cells' own M2 and V1 shapes, and the router's rule check then runs over every 20 µm tile that holds one; a stub in a marker is taken out again.
+An output with no clear place stays open, and a change takes such a gate only where no gate with a stub is within reach.
+``build/dgu/reports/stubs.txt`` lists each stub and each output left open.
 
 There are 42 groups, 714 cells and 85.7 µm² of cell area, about 1.5% of the cells at placement and 1.2% of the final cells.
 Thirty groups stand on a grid of six columns and five rows over the middle band (21.8 µm by 22.3 µm), so that every point of the band is within about 15 µm of a group.
@@ -500,7 +508,8 @@ Their data inputs are tied low, and they are stitched into the chains of their d
 Spare flops count in skew and in the clock arrival check.
 
 A change uses the spares nearest to the logic that it changes.
-It disconnects a gate's inputs from the tie net and connects them to the nets of the change, connects the gate's output, and routes only the changed nets.
+It disconnects a gate's inputs from the tie net and connects them to the nets of the change, moves the gate's output from its stub net to the net of the change, and routes only the changed nets.
+The stub's via stays where it is and becomes the output's landing, so the M1 mask does not change.
 No cell is added, moved or resized, so the base layers stay as they are.
 A spare flop is used by moving its data input off the tie net, and its clock and scan connections stay.
 

@@ -1,4 +1,4 @@
-set checkpoint 5_2_repair
+set checkpoint 5_3_stubs
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing_report.tcl
 set ::clock_tree_built 1

@@ -42,7 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # free spare gates and the groups' tie cells
-# A spare gate is free while its output is open. Its family is read from its master.
+# A spare gate is free while its output drives nothing: the base gives each free output a V1 via
+# and an M2 shape on a net of its own (a stub), so that a change that uses the gate keeps that
+# via and adds none to the M1 mask. An output left open in the base is taken only where no gate
+# with a stub is within reach. The family is read from the master.
 set free_gates {}
 set ties {}
 foreach inst [$block getInsts] {
@@ -53,11 +56,13 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![regexp {^(NAND2|NOR2|AND2|OR2|XOR2|INV|BUF|AOI22|OAI22)x} $master -> family]} continue
-    if {[[output_of $inst] getNet] eq "NULL"} {
+    set output_net [[output_of $inst] getNet]
+    if {$output_net eq "NULL" || [is_stub $output_net]} {
         lappend free_gates [list $inst $family]
     }
 }
-note "free spare gates: [llength $free_gates], spare tie cells: [llength $ties]"
+set stubbed [llength [lmap item $free_gates {expr {[[output_of [lindex $item 0]] getNet] eq "NULL" ? [continue] : 1}}]]
+note "free spare gates: [llength $free_gates], of them with a stub on the output: $stubbed, spare tie cells: [llength $ties]"
 if {[llength $ties] == 0} {
     error "no spare tie cells found"
 }
@@ -99,7 +104,8 @@ proc reconnect {iterm net} {
     note "  [$inst getName]/[[$iterm getMTerm] getName]: $from -> $to"
 }
 
-# Net of the nearest group's tie cell of a value. A tie-high cell has no net until first used.
+# Net of the nearest group's tie cell of a value. A tie-high cell drives only its stub until
+# first used.
 proc tie_net {value near} {
     global ties block
     set kind [expr {$value ? "HI" : "LO"}]
@@ -115,7 +121,7 @@ proc tie_net {value near} {
         error "no spare tie cell of value $value"
     }
     set output [output_of $best]
-    if {[$output getNet] eq "NULL"} {
+    if {[$output getNet] eq "NULL" || [is_stub [$output getNet]]} {
         regexp {^(spare_[0-9]+)_} [$best getName] -> group
         set net [odb::dbNet_create $block ${group}_high]
         reconnect $output $net
@@ -185,6 +191,7 @@ foreach item $meco_functions {
     # The cheapest mapping that the free gates within reach can build, each gate on the nearest
     # free gate of its family.
     set reach [expr {30 * $dbu}]
+    set open_penalty [expr {100 * $dbu}]
     set chosen ""
     set chosen_cost 0
     foreach alternative $alternatives {
@@ -195,12 +202,18 @@ foreach item $meco_functions {
         foreach gate $gates {
             lassign $gate gate_name family inputs
             set best ""
+            set best_cost 0
             foreach item $free_gates {
                 lassign $item inst inst_family
                 if {$inst_family ne $family || $inst in $taken || $inst in $used_gates} continue
-                if {[distance $inst $target] > $reach} continue
-                if {$best eq "" || [distance $inst $target] < [distance $best $target]} {
+                set gap [distance $inst $target]
+                if {$gap > $reach} continue
+                if {[[output_of $inst] getNet] eq "NULL"} {
+                    incr gap $open_penalty
+                }
+                if {$best eq "" || $gap < $best_cost} {
                     set best $inst
+                    set best_cost $gap
                 }
             }
             if {$best eq ""} {
@@ -208,7 +221,7 @@ foreach item $meco_functions {
                 break
             }
             lappend taken $best
-            incr cost [distance $best $target]
+            incr cost $best_cost
         }
         if {$feasible && ($chosen eq "" || $cost < $chosen_cost)} {
             set chosen [list $gates $output $taken]
@@ -220,7 +233,7 @@ foreach item $meco_functions {
     }
     lassign $chosen gates output taken
     note [format "%s/%s: %d spare gates, %.1f um from the cut in all" $cell $pin [llength $gates] \
-        [expr {double($chosen_cost) / $dbu}]]
+        [expr {double(($chosen_cost % $open_penalty)) / $dbu}]]
 
     # outputs first, so that every reference has its net
     set refs [dict create]
@@ -306,125 +319,16 @@ set pitch [$m2_layer getPitch]
 lassign [dict get $via_boxes M2] m2_x1 m2_y1 m2_x2 m2_y2
 set extension [landing_extension]
 
-# shapes that stay, near the changed nets' pins, in buckets of 1 um
-set bucket $dbu
-set reach [expr {$dbu / 4}]
-set buckets [dict create]
+# shapes that stay, near the changed nets' pins
+set pins {}
 foreach name [dict keys $touched] {
-    foreach iterm [[dict get $touched $name] getITerms] {
-        set box [$iterm getBBox]
-        for {set bx [expr {([$box xMin] - $reach) / $bucket}]} {$bx <= ([$box xMax] + $reach) / $bucket} {incr bx} {
-            for {set by [expr {([$box yMin] - $reach) / $bucket}]} {$by <= ([$box yMax] + $reach) / $bucket} {incr by} {
-                dict set buckets $bx,$by 1
-            }
-        }
-    }
+    set pins [concat $pins [[dict get $touched $name] getITerms]]
 }
-set near [dict create M2 {} V1 {}]
-proc keep_near {layer box net} {
-    global near buckets bucket
-    if {$layer ni {M2 V1}} return
-    lappend box $net
-    lassign $box x1 y1 x2 y2
-    for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
-        for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
-            if {[dict exists $buckets $bx,$by]} {
-                dict lappend near $layer $box
-                return
-            }
-        }
-    }
-}
-proc keep_via_near {via x y net} {
-    foreach box [$via getBoxes] {
-        keep_near [[$box getTechLayer] getName] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]] $net
-    }
-}
+bucket_pins $pins
+collect_near $block $touched
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-    foreach special [$net getSWires] {
-        foreach sbox [$special getWires] {
-            if {[$sbox isVia]} {
-                set via [$sbox getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$sbox getBlockVia]
-                }
-                keep_via_near $via {*}[$sbox getViaXY] [$net getName]
-            } else {
-                keep_near [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] [$net getName]
-            }
-        }
-    }
-    if {[$net getWire] eq "NULL"} continue
-    # Of a changed net, only the V1 vias stay, as landings or stubs.
-    set changed [dict exists $touched [$net getName]]
-    $itr begin [$net getWire]
-    while {[$itr getNextPath $path]} {
-        while {[$itr getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                if {$changed && [[$via getBottomLayer] getName] ne "M1"} continue
-                keep_via_near $via {*}[$shape getViaXY] [$net getName]
-            } elseif {!$changed} {
-                keep_near [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] [$net getName]
-            }
-        }
-    }
-}
-proc overlaps {boxes box grow_x grow_y {net ""} {self ""}} {
-    lassign $box a1 b1 a2 b2
-    set count 0
-    foreach other $boxes {
-        if {$net ne "" && [lindex $other 4] eq $net} continue
-        if {[lrange $other 0 3] eq $self} continue
-        lassign $other x1 y1 x2 y2
-        if {$x1 < $a2 + $grow_x && $x2 > $a1 - $grow_x && $y1 < $b2 + $grow_y && $y2 > $b1 - $grow_y} {
-            incr count
-        }
-    }
-    return $count
-}
-# Shapes that stand diagonally to a box, closer than the corner spacing in both directions.
-proc corners_near {boxes box spacing {net ""} {self ""}} {
-    lassign $box a1 b1 a2 b2
-    set count 0
-    foreach other $boxes {
-        if {$net ne "" && [lindex $other 4] eq $net} continue
-        if {[lrange $other 0 3] eq $self} continue
-        lassign $other x1 y1 x2 y2
-        set dx [expr {max($x1 - $a2, $a1 - $x2)}]
-        set dy [expr {max($y1 - $b2, $b1 - $y2)}]
-        if {$dx >= 0 && $dy >= 0 && $dx < $spacing && $dy < $spacing} {
-            incr count
-        }
-    }
-    return $count
-}
-proc landing_m2 {x y side} {
-    return [landing_box $x $y $side]
-}
-# sides to which a landing's M2 can extend clear of other nets' shapes that stay and of the
-# landings taken (M2 corner spacing 20 nm); shapes of the landing's own net don't count
-proc clear_sides {x y net} {
-    global near via_boxes
-    set own [shift_box [dict get $via_boxes M2] $x $y]
-    set sides {}
-    foreach side {right left} {
-        set box [landing_m2 $x $y $side]
-        if {[overlaps [dict get $near M2] $box 31 18 $net $own] == 0 && [corners_near [dict get $near M2] $box 20 $net $own] == 0} {
-            lappend sides $side
-        }
-    }
-    return $sides
-}
-
 set new_landings [dict create]
 set unlanded {}
 foreach iterm $opened {
@@ -433,27 +337,7 @@ foreach iterm $opened {
         note "new pin $key has its own M2 shape and V1 via"
         continue
     }
-    set rects [pin_m1_rects $iterm]
-    set best ""
-    foreach rect $rects {
-        lassign $rect x1 y1 x2 y2
-        set x [expr {($x1 + $x2) / 2}]
-        foreach y $m2_tracks {
-            if {$y < $y1 || $y > $y2} continue
-            if {![box_inside $rects [shift_box [dict get $via_boxes M1] $x $y]]} continue
-            set m2 [shift_box [dict get $via_boxes M2] $x $y]
-            set v1 [shift_box [dict get $via_boxes V1] $x $y]
-            if {[overlaps [dict get $near M2] $m2 31 18] > 0 || [overlaps [dict get $near V1] $v1 18 18] > 0} continue
-            set sides [clear_sides $x $y [[$iterm getNet] getName]]
-            if {[llength $sides] == 0} continue
-            set beside [overlaps [dict get $near M2] $m2 31 [expr {$pitch + 9}]]
-            set box [$iterm getBBox]
-            set off [expr {abs(2 * $y - [$box yMin] - [$box yMax])}]
-            if {$best eq "" || $beside < [lindex $best 0] || ($beside == [lindex $best 0] && $off < [lindex $best 1])} {
-                set best [list $beside $off $x $y [lindex $sides 0]]
-            }
-        }
-    }
+    set best [choose_landing $iterm [[$iterm getNet] getName]]
     if {$best eq ""} {
         note "new pin $key: no clear landing inside the pin"
         lappend unlanded $iterm
@@ -461,8 +345,8 @@ foreach iterm $opened {
     }
     lassign $best beside off x y side
     dict set new_landings $key [list [list $x $y $side]]
-    dict lappend near M2 [concat [landing_m2 $x $y $side] [list [[$iterm getNet] getName]]]
-    dict lappend near V1 [concat [shift_box [dict get $via_boxes V1] $x $y] [list [[$iterm getNet] getName]]]
+    add_near M2 [landing_m2 $x $y $side] [[$iterm getNet] getName]
+    add_near V1 [shift_box [dict get $via_boxes V1] $x $y] [[$iterm getNet] getName]
     note [format "new pin %s: landing at %.3f %.3f, M2 to the %s, M2 shapes on the tracks beside it: %d" $key \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $side $beside]
 }
@@ -533,7 +417,7 @@ foreach name [lsort [dict keys $touched]] {
             note [format "V1 via of %s at %.3f %.3f: no side is clear for its M2, which goes to the %s" \
                 $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $side]
         }
-        dict lappend near M2 [concat [landing_m2 $x $y $side] [list $pin_net]]
+        add_near M2 [landing_m2 $x $y $side] $pin_net
         dict lappend start_vias [lindex $found 0] [list $x $y $side]
     }
 }
@@ -545,6 +429,7 @@ foreach name [lsort [dict keys $touched]] {
 # its M2 shape as a stub, so that the M1 mask does not lose the via's enclosure.
 set route_nets {}
 set stub_nets {}
+set stubs_taken 0
 set landings {}
 set outside 0
 foreach name [lsort [dict keys $touched]] {
@@ -558,6 +443,15 @@ foreach name [lsort [dict keys $touched]] {
     note "changed net $name: $pins pins, wiring on [expr {[llength $layers] ? [join [lsort $layers] {, }] : {none}}]"
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+    if {$pins == 0 && [string match stub_* $name]} {
+        # A stub whose output now drives a net of the change: its via is that pin's landing.
+        note "stub net $name removed, its V1 via now lands the pin on its new net"
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+        dict unset touched $name
+        incr stubs_taken
+        continue
     }
     if {$pins >= 2} {
         lappend route_nets $net
@@ -646,7 +540,7 @@ foreach landing $landings {
     puts $file $landing
 }
 close $file
-note "pin landings: [llength $landings], of them new: [llength [lsearch -all -index 9 $landings new]], on pins with their own M2: [llength [lsearch -all -index 9 $landings m2]], with M2 past the start's on either side: $crowded"
+note "pin landings: [llength $landings], of them new: [llength [lsearch -all -index 9 $landings new]], on pins with their own M2: [llength [lsearch -all -index 9 $landings m2]], with M2 past the start's on either side: $crowded, stub nets of the base taken: $stubs_taken"
 
 set file [open $meco_dir/meco_nets.txt w]
 foreach net $route_nets {

@@ -42,7 +42,8 @@ $(eval $(call pnr_stage,3_place,place.tcl,$(BUILD_DIR)/3_2_scan.odb $(SDC_FILE),
 $(eval $(call pnr_stage,4_cts,cts.tcl,$(BUILD_DIR)/3_place.odb $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,))
 $(eval $(call pnr_stage,5_route,route.tcl,$(BUILD_DIR)/4_cts.odb $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call pnr_stage,5_2_repair,route_repair.tcl,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,))
-$(eval $(call pnr_stage,6_final,final.tcl,$(BUILD_DIR)/5_2_repair.odb $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,))
+$(eval $(call pnr_stage,5_3_stubs,stubs.tcl,$(BUILD_DIR)/5_2_repair.odb $(PNR_FLOW)/meco_common.tcl,))
+$(eval $(call pnr_stage,6_final,final.tcl,$(BUILD_DIR)/5_3_stubs.odb $(SDC_FILE) $(PNR_FLOW)/timing_report.tcl,))
 
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb $(PNR_FLOW)/extract.tcl
 	EXTRACT_CHECKPOINT=5_route $(OPENROAD) -no_init -exit $(PNR_FLOW)/extract.tcl > $(BUILD_DIR)/logs/5_route_spef.log 2>&1 \

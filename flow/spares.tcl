@@ -7,7 +7,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # group contents
 # Kinds with their masters. The SLVT twins are there because a metal-only change can't
-# change a cell's threshold. Inputs are tied low, outputs left open.
+# change a cell's threshold. Inputs are tied low, outputs left open here; after routing,
+# flow/stubs.tcl gives each free output a V1 via and M2 stub on a net of its own.
 set gate_kinds {
     nand2   NAND2x1_ASAP7_75t_L
     nor2    NOR2x1_ASAP7_75t_L
