@@ -164,8 +164,9 @@ check-meco: check-meco-arrival report-meco-clock-caps report-meco-changes
 
 # Merged masks of the frozen layers against the ECO revision's layout. Sign-off's frozen check
 # counts each new V1 via as an M1 change, also where its M1 enclosure lies inside its pin; this
-# comparison shows whether the merged mask itself changes (signoff/pending). It failed on the
-# metal-only revision of release 1.1 at 621c8ce (52 M1 areas), before the pins kept their vias.
+# comparison shows whether the merged mask itself changes. It failed on the metal-only revision
+# of release 1.1 at 621c8ce (52 M1 areas), before the pins kept their vias and the base gave the
+# free spare outputs theirs (flow/stubs.tcl).
 MECO_FROZEN_LAYERS := V0,M1,V5,M6,V6,M7,V7,M8,V8,M9
 .PHONY: check-meco-masks
 check-meco-masks: $(MECO_START).gds $(MECO_DIR)/6_final.gds $(PNR_FLOW)/meco_masks.py

@@ -101,13 +101,20 @@ foreach key [lsort [dict keys $tiles]] {
     set file [open $rpt]
     set text [read $file]
     close $file
+    set parsed 0
     foreach {whole type srcs bbox} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+        incr parsed
         incr markers
         foreach name [regexp -all -inline {net:stub_[^ ]+} $srcs] {
             set name [string range $name 4 end]
             dict set marked [string map {\\ {}} $name] 1
             note "marker at a stub: $type, $srcs, $bbox"
         }
+    }
+    # Every marker of the report must be read, or a stub in one could stay.
+    set listed [llength [regexp -all -inline {violation type:} $text]]
+    if {$parsed != $listed} {
+        error "tile $key: $listed markers in the report, $parsed read"
     }
 }
 note "tiles checked: [dict size $tiles], markers: $markers, stubs in a marker: [dict size $marked]"
