@@ -165,19 +165,19 @@ The plan for spare cells and the metal-only change of RETRIES was read in the sa
      - high
      - ``make -j3 signoff`` builds the three configurations, each sign-off starts as soon as its database and checks are done, the metal-only nets route in one round, and each stage records its time.
      - the release run's record of stage times
-     - release-5 (clean clone of 7772de9, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``) built the three configurations, their views and checks and the three sign-off runs in 2 h 48 min on the 15-core machine, with each stage's time in its record; the metal-only nets still route in two rounds: the router keeps no corner spacing to held wiring, the first round's check finds one marker, and the second routes all changed nets again with that place blocked (meco-4). Before: release-4 (clean clone of 621c8ce) built the three configurations, their views and checks and the three sign-off runs in 2 h 53 min on the 15-core machine, with each stage's time in its record; release-3 took 2 h 30 min. The metal-only nets routed in two rounds, not one: the first left five corner-spacing markers that the router did not report. Release-2 ran on a machine where the same stages took about twice as long, and reached only the ECO's fifth route round in 4 h 19 min
+     - release-6 (clean clone of 34bae49, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``) built the three configurations with the base's via stubs, their views and checks and the three sign-off runs, all three SIGNOFF PASS, in 2 h 24 min on the 15-core machine, with each stage's time in its record; the metal-only nets still route in two rounds (meco-5; three ways to reach one, tried and dropped, are in the README). Before: release-5 (clean clone of 7772de9, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``) built the three configurations, their views and checks and the three sign-off runs in 2 h 48 min on the 15-core machine, with each stage's time in its record; the metal-only nets still route in two rounds: the router keeps no corner spacing to held wiring, the first round's check finds one marker, and the second routes all changed nets again with that place blocked (meco-4). Before: release-4 (clean clone of 621c8ce) built the three configurations, their views and checks and the three sign-off runs in 2 h 53 min on the 15-core machine, with each stage's time in its record; release-3 took 2 h 30 min. The metal-only nets routed in two rounds, not one: the first left five corner-spacing markers that the router did not report. Release-2 ran on a machine where the same stages took about twice as long, and reached only the ECO's fifth route round in 4 h 19 min
    * - MR-2
      - A patch built from whole register cones asks for a new 32-bit incrementer of some 45 cells for the RETRIES counter, since gate names never match between the two netlists. The two to four spare groups near the counter can't supply it on M2 to M5.
      - high
      - The patch is cut at the counter's increment. The upper increment bits go to tie cells, and the lowest is the OR of the lanes not served with the reset term, about eight spare gates.
      - ``equiv`` of ``dgu_meco`` against the patched synthesis, and the record of spares used
-     - ``equiv`` of ``dgu_meco`` against the patched synthesis passes in release-4 and release-5; seven spare gates and a tie-high cell of groups 20, 21 and 27 beside the arbiter, cut at the registers (meco-2, meco-3)
+     - ``equiv`` of ``dgu_meco`` against the patched synthesis passes in release-4, release-5 and release-6; seven spare gates and a tie-high cell of groups 20, 21 and 27 beside the arbiter, cut at the registers (meco-2, meco-3)
    * - MR-3
      - A flop moved 1.21 ps by the I/O ECO and 4.5 ps by the metal-only change passes a check against the I/O ECO, yet arrives 5.7 ps from the base, against which the chip closed its timing. The change count has the same gap.
      - high
      - The arrival check of ``dgu_meco`` compares with the base at SS and FF, and its change count adds the I/O ECO's changed cells to its own.
      - ``make check-meco`` (arrival against the base) and the change figure in the record
-     - release-4: every clock pin of ``dgu_meco`` within 1.53 ps (SS) and 0.84 ps (FF) of the base; 352 cells, 0.60% of the placed cells, with the I/O ECO's (release-4, meco-3; the same in release-5, meco-4)
+     - release-4: every clock pin of ``dgu_meco`` within 1.53 ps (SS) and 0.84 ps (FF) of the base; 352 cells, 0.60% of the placed cells, with the I/O ECO's (release-4, meco-3; the same in release-5, meco-4, and release-6, meco-5)
    * - MR-4
      - The requirements ask that every cell serve the function and that the I/O ECO change no RTL, and name neither spare cells nor the new RETRIES function.
      - medium

@@ -275,10 +275,11 @@ Metal-only revision
 -------------------
 
 The metal-only revision has the pins, budgets, SDC and views of the I/O ECO revision. Its cells
-and their places are those of the I/O ECO revision, and its masks differ from them on V1 to M5
-and, where a V1 via lands on or leaves a cell pin of the change, on M1 by the via's enclosure
-past the pin (``make check-meco-masks``), so it can be taken in place of the I/O ECO revision
-without a change of base layers.
+and their places are those of the I/O ECO revision, and its masks differ from them on M2 to M5
+alone: every pin of the change keeps its V1 via in place, a spare output that the change uses
+takes over the via of its stub, and the masks of V0, M1, V1 and M6 to M9 are unchanged
+(``make check-meco-masks``, and sign-off's frozen layers), so it can be taken in place of the
+I/O ECO revision without a change of base layers.
 ``make meco-views`` writes its views to ``build/views-meco``, with the patch of RTL, model and
 testbench and the scripts that make it. The RETRIES counter of each revision is given in
 *Biak-DGU interface*.

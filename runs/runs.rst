@@ -71,6 +71,10 @@ meco-4        7772de9  metal      +20.4    0        +10.6    0        0      7,3
 release-5     7772de9  final      +26.4    0        +10.5    0        0      7,390     `release-5.rst <release-5.rst>`_
 release-5     7772de9  ECO final  +20.4    0        +10.5    0        0      7,393     `release-5.rst <release-5.rst>`_
 release-5     7772de9  metal      +20.4    0        +10.6    0        0      7,393     `meco-4.rst <meco-4.rst>`_
+meco-5        546dec0  metal      +20.4    0        +10.6    0        0      7,393     `meco-5.rst <meco-5.rst>`_
+release-6     34bae49  final      +26.4    0        +10.5    0        0      7,390     `release-6.rst <release-6.rst>`_
+release-6     34bae49  ECO final  +20.4    0        +10.5    0        0      7,393     `release-6.rst <release-6.rst>`_
+release-6     34bae49  metal      +20.4    0        +10.6    0        0      7,393     `release-6.rst <release-6.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -103,4 +107,4 @@ The release rows are sign-off's own figures in the clean builds of release 1.1 (
 built the base only). Their ECO and metal-only rows are the I/O ECO and metal-only
 revisions' sign-off runs, on their own budgets; in release-3 both failed on one slew pin
 of the ECO, and in release-4 the ECO passed and the metal-only revision failed on its
-frozen M1 item alone.
+frozen M1 item alone. In release-6 all three passed with the release bars.

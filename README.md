@@ -9,7 +9,7 @@ hardened flat in ASAP7 at 1.0 GHz with eight lanes and ten `fakeram_256x64` SRAM
 
 ![base layout with spare cells](runs/final.png)
 
-Final database of the base of release 1.1 (run release-4, commit 621c8ce; release-5 at 7772de9 rebuilt the same base), on the RTL of
+Final database of the base of release 1.1 (run release-4, commit 621c8ce; release-6 at 34bae49 rebuilt the same base with via stubs added, too small to show here), on the RTL of
 commit 192f26c: SRAMs in green, channel keep-outs in blue, cell area per square micron in grey
 with fillers and taps left out, pins in red, and the 42 spare cell groups in yellow.
 
@@ -20,35 +20,30 @@ with fillers and taps left out, pins in red, and the 42 spare cell groups in yel
 GDS and ended with SIGNOFF PASS for each ([release-1](runs/release-1.rst)). It stays
 buildable from that commit.
 
-**Release 1.1** is commit 7772de9, on the RTL of 192f26c. One `make -k -j3 signoff
-SIGNOFF_FLAGS=--release` from a clean clone of that commit (run release-5) rebuilt its
+**Release 1.1** is commit 34bae49, on the RTL of 192f26c. One `make -k -j3 signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit (run release-6) rebuilt its
 three configurations to GDS with their views and own checks and ran the three sign-offs in
-2 h 48 min on the 15-core machine ([release-5](runs/release-5.rst)). The commits after it
-change records and documents only: the pending row's reason (7772de9 read the frozen M1
-item as a fault of sign-off; the run showed otherwise, see below) and the metal-only
-revision's record figures, renewed by a development run within sign-off's 2%. `.ci/run`
-with an empty HOME in a clean clone of 64a527a (the code of 7772de9) passed (6 passed, 0
-failed, 13 min).
+2 h 24 min on the 15-core machine, and exited 0 ([release-6](runs/release-6.rst)). All
+three configurations are **signed off**. `.ci/run` with an empty HOME in a clean clone of
+34bae49 passed (6 passed, 0 failed, 8 min). The commits after it change records and
+documents only.
 
 | Configuration | Database | RETRIES | Budgets of `sel_`, `dict_`, `val_` | `signoff run --release` |
 |---|---|---|---|---|
-| `dgu` (`signoff/dgu.toml`) | the base, rebuilt with 714 spare cells | pending lanes not served | 550, 450, 400 ps | **SIGNOFF PASS** |
+| `dgu` (`signoff/dgu.toml`) | the base, rebuilt with 714 spare cells and 552 via stubs on their free outputs | pending lanes not served | 550, 450, 400 ps | **SIGNOFF PASS** |
 | `dgu_eco` (`signoff/dgu_eco.toml`) | the I/O ECO on that base | as the base | 650, 450, 500 ps | **SIGNOFF PASS** |
-| `dgu_meco` (`signoff/dgu_meco.toml`) | a metal-only change on `dgu_eco` | arbitration cycles with a lane not served | 650, 450, 500 ps | **SIGNOFF FAIL**, on the frozen M1 item alone |
+| `dgu_meco` (`signoff/dgu_meco.toml`) | a metal-only change on `dgu_eco` | arbitration cycles with a lane not served | 650, 450, 500 ps | **SIGNOFF PASS** |
 
-The base and the I/O ECO revision of release 1.1 are signed off. The metal-only revision
-is **not signed off**: every check passes except `frozen`, whose item `layer/M1` counts
-eight new V1 vias, one on each spare output that the change uses. Those outputs had no net
-in the base and so no via; each new via's M1 enclosure lies inside its pin, and every other
-pin of the change keeps the via that it had, so the merged M1 mask is unchanged (`make
-check-meco-masks` passes, in `make signoff`), but sign-off counts a new VIA12 as M1 wiring.
-The row stands in `signoff/pending`; without `--release` the same run ends SIGNOFF OPEN.
-Which cells, landings, nets, masks and wire the change uses, and the slack of each changed
-net, are in [meco-4](runs/meco-4.rst). `make meco-unpatched` in the same build ran the
-unpatched bench on the metal-only revision's netlists and failed on RETRIES alone, as it
-must; with the ECO revision's databases in their place it failed to find a RETRIES miss,
-in a development build (meco-3).
+The metal-only revision changes only M2 to M5 of the I/O ECO revision. The base gives each
+free spare output a V1 via and a minimum M2 shape on a net of its own (`flow/stubs.tcl`),
+and the change takes over the stubs of the seven gates and the tie-high cell that it uses,
+so it adds no V1 via and sign-off's frozen layers V0, M1 and V5 to M9 pass
+([meco-5](runs/meco-5.rst)). `make meco-unpatched` in the same build ran the unpatched
+bench on the metal-only revision's netlists and failed on RETRIES alone, as it must.
 
+Release-5 (commit 7772de9, 2 h 48 min) built the same base without stubs; its metal-only
+revision failed sign-off on frozen M1 alone, on the eight new vias of the spare outputs
+([release-5](runs/release-5.rst), [meco-4](runs/meco-4.rst)).
 Earlier clean builds of release 1.1: release-2 (slower machine; stopped at the base's
 sign-off on two record items), release-3 (2 h 30 min; the ECO revision left one moved port
 net at 324.7 ps of slew, fixed by a repair margin in `flow/eco.tcl`) and release-4 (commit
@@ -57,7 +52,9 @@ on 26 nets, with the M1 mask changed by 52 enclosure areas) ([release-2](runs/re
 [release-3](runs/release-3.rst), [release-4](runs/release-4.rst)).
 
 Targets of the three revisions, from sign-off's figures in release-5 unless the run column
-says otherwise (setup at SS in functional mode, hold at FF and SS):
+says otherwise (release-6 rebuilt the same databases with the via stubs added; its setup, hold
+and power figures equal release-5's to the printed digit, its wire and verdict rows are
+its own) (setup at SS in functional mode, hold at FF and SS):
 
 | Target | Limit | Base `dgu` | I/O ECO `dgu_eco` | Metal-only `dgu_meco` | Runs |
 |---|---|---|---|---|---|
@@ -66,7 +63,7 @@ says otherwise (setup at SS in functional mode, hold at FF and SS):
 | clock skew, flops and SRAM clock pins | 80 ps | 65.7 ps | 64.8 ps | 64.8 ps | release-5 |
 | port registers near the mean clock arrival | 50 ps | 40.2 ps | 39.5 ps | 39.5 ps | release-5 |
 | clock arrival against the base (MR-3) | 5 ps at SS and FF | | 1.53 ps SS, 0.84 ps FF | 1.53 ps SS, 0.84 ps FF | release-5, `make check-eco`, `make check-meco` |
-| cells changed against the base | 4% | | 0.565% (sign-off's figure) | 352 cells, 0.60% of the placed cells, with the I/O ECO's (own count); 0.0017% against `dgu_eco` (sign-off's figure) | release-5 |
+| cells changed against the base | 4% | | 0.565% (sign-off's figure) | 352 cells, 0.60% of the placed cells, with the I/O ECO's (own count); 0% against `dgu_eco` (sign-off's figure) | release-6 |
 | conflict-free throughput | >= 1.0 value per lane per cycle | 1.000 | 1.000 | 1.000 | release-5 |
 | conflict-free latency | <= 13 cycles | 12 | 12 | 12 | release-5 |
 | lanes | 6 to 10 | 8 | 8 | 8 | |
@@ -74,12 +71,12 @@ says otherwise (setup at SS in functional mode, hold at FF and SS):
 | outline | rectangle 3:2, long edges west and east, 50% start; die at most 26,607 um2 | core 131.00 x 195.48 um, die 133.16 x 199.80 um (26,606 um2); 50.0% at floorplan, 56.8% final | as the base | as the base | release-5 |
 | scan | 16 chains, full scan, clock gating | 16 chains (15 on `clk`, 1 on `reg_clk`) shift through the final netlist, spare flops included | 16 chains shift | 16 chains shift | release-5, `make check-scan` |
 | SLVT share | <= 35% of cells | 19.1% | 19.1% | 19.1% | release-5, `make check-vt` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, 466,143 um; DRC and LVS pass | 474,712 um; DRC and LVS pass | 474,906 um (V1 to M5 changed; merged M1 mask unchanged); DRC and LVS pass | release-5 |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7, 466,150 um; DRC and LVS pass | 474,720 um; DRC and LVS pass | 474,920 um (M2 to M5 changed; V0, M1, V1 and above M5 unchanged); DRC and LVS pass | release-6 |
 | static IR drop at 2 mW per SRAM | <= 2% per rail | 1.01% | 1.01% | 1.01% | release-5 |
 | slew | Liberty's 320 ps | met | met | met | release-5 |
 | power at the workload, TT | | 62.7 mW | 62.8 mW | 62.8 mW | release-5 |
 | hand-off views | model within tolerance of netlist and SPEF | `make check-views` passes | `make check-eco-views` passes | `make check-meco-views` passes | release-5 |
-| sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (frozen M1: 8 new vias on spare outputs, pending) | release-5 |
+| sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release-6 |
 
 The ECO revisions are timed on their own budgets. The static IR drop is analysed at 4.88 mW
 per SRAM, which is the 2.88 mW of each SRAM's Liberty view plus the 2 mW that the limits add
@@ -90,20 +87,22 @@ cells).
 
 ## Open items
 
-- `dgu_meco` is not signed off: with `--release` its sign-off fails on the frozen item
-  `layer/M1` alone, on the eight new V1 vias of the spare outputs that the change uses
-  (their enclosures lie inside the pins; the merged M1 mask is unchanged). A base that
-  carries a V1 via and a minimum M2 stub on each spare output, on a net of its own, would
-  leave the change nothing new on M1; it needs the base rebuilt and a new release run, and
-  was not built. A trial in a scratch session (its script is not in the repository) placed
-  such stubs on the development base by the landing rules of `flow/meco_patch.tcl`: 526 of
-  the 546 free spare outputs found a clear place, and the router's checker then marked 53
-  places at the stubs, 32 of them against cells' own M2 pin shapes (the flops' scan
-  inputs), which those rules don't yet take in ([meco-4](runs/meco-4.rst)).
+- 36 of the 588 free spare outputs carry no via stub: 30 found no clear place inside the
+  pin, and 6 stood in a marker of the router's check and were taken out again (the stage
+  does not see the router's minimum-area extensions of neighbouring vias). A change that
+  used one of those gates would add a V1 via and fail frozen M1; the patch takes such a gate
+  only where no gate with a stub is within reach. The stage's error for an unread marker
+  has not been seen to fail on a bad report ([meco-5](runs/meco-5.rst)).
 - The metal-only nets route in two rounds, not the one of the run-time plan (MR-1): the
   router keeps no corner spacing to the wiring that it holds, and the first round's check
-  finds one M3 corner-spacing marker beside a held net; the second round routes all
-  changed nets again with that place blocked and leaves none ([meco-4](runs/meco-4.rst)).
+  finds two M3 corner-spacing markers beside held nets; the second round routes all changed
+  nets again with those places blocked and leaves none ([meco-4](runs/meco-4.rst),
+  release-6). Three ways were tried and dropped: keeping the changed cells' other nets as
+  regular nets with FIXED wiring (the router ignored them), routing only the marked nets
+  in round 2 (out of memory at 49 GB), and obstructing the 20 nm past each held shape's
+  ends on the tracks beside it in the changed nets' guides (104,630 obstructions; a scratch
+  round grew past 24 GB, against 7 GB without them, and was killed). The whole build still
+  takes 2 h 24 min, within the plan's 5 h 30 min.
 - The repairer's own threshold swap crashed on the routed base (signal 11 in the global
   router's callback); the repair stage swaps by `replace_cell` instead.
 - The I/O ECO's DEF round trip drops the dont_touch flag of the spare cells in `dgu_eco`.
@@ -174,7 +173,7 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 `build/` holds every result and is rebuilt from the committed files. A stage runs again
 when the content of its inputs changes. Detailed routing runs on 12 threads
 (`ROUTE_THREADS`), since its result depends on the count, and the ECO and metal-only routes
-too. The routing stage of the base took 63.5 minutes and 27.1 GB in release-4, and the whole
-`make -k -j3 signoff` of release 1.1's three revisions 2 hours 53 minutes on 15 cores
-([release-4](runs/release-4.rst)). Release 1.0's whole `make -j2 signoff` of two revisions
+too. The routing stage of the base took 48.0 minutes and 27.3 GB in release-6, and the whole
+`make -k -j3 signoff` of release 1.1's three revisions 2 hours 24 minutes on 15 cores
+([release-6](runs/release-6.rst)). Release 1.0's whole `make -j2 signoff` of two revisions
 took 5 hours 22 minutes on 15 cores ([release-1](runs/release-1.rst)).
