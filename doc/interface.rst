@@ -200,7 +200,9 @@ Each access is a four-phase handshake on ``reg_clk``:
 
 ``reg_addr`` is a word address.
 A MIRROR_MAP write and a counter read wait for the core, as described below.
-The other accesses complete in the register domain alone.
+An access is taken at the first ``reg_clk`` edge at which ``reg_req`` is high.
+The other accesses complete in the register domain alone and are acknowledged at that edge.
+For every access, ``reg_ack`` falls at the first edge at which ``reg_req`` is low.
 ``reg_ack`` is low during ``reg_rst_n``, and after ``reg_rst_n`` the port takes a request only once it has seen ``reg_req`` low, during the reset or after it. A request held high through the whole reset is therefore ignored until the host drops it, and a request raised in the first cycle after the release is taken.
 
 Register map
@@ -288,13 +290,16 @@ Bit       Name           Set                                                    
 ========= ============== ======================================================== ============================================================
 
 The other bits read 0.
-The live bits pass a synchronizer into the register domain and follow the core a few ``reg_clk`` cycles late.
+BUSY and MAP_LOST pass a synchronizer into the register domain and follow the core at most three ``reg_clk`` cycles late.
+BUSY also stays set until the handshake that carried a descriptor to the core has closed.
+After a START taken by an idle core, a read at or before the sixth ``reg_clk`` edge after the START's acknowledge therefore returns BUSY 1, even for a chunk that has already ended.
 
 Starts
 ------
 
 A START write copies ROW_COUNT into a one-deep pending descriptor, sets PENDING and is acknowledged at once.
-The core takes the pending descriptor at its next chunk boundary, once the running chunk's final bitmap beat has been compacted, and at once when it is idle.
+The core takes the pending descriptor at its next chunk boundary, once the running chunk's final bitmap beat has been compacted.
+An idle core takes it at the fourth ``clk`` edge after the ``reg_clk`` edge that follows the acknowledge.
 PENDING then clears.
 A START write while PENDING is set is refused. It is acknowledged, sets START_REFUSED and leaves the pending descriptor as it was.
 A ROW_COUNT write changes only the next START, not a pending descriptor.
@@ -303,10 +308,11 @@ Mirror map
 ----------
 
 A MIRROR_MAP write updates the register-side map and sends it to the core.
-It is acknowledged once the core has applied it.
+It is acknowledged once the core has applied it, at the sixth ``reg_clk`` edge after the edge that takes the request, at any phase of ``clk``.
+After a reset of either domain, an update that the block sends by itself can still be on its way to the core, and a write that meets it waits for it, up to the eleventh edge.
 From the cycle in which the core applies the update, lookups not yet granted use the new map, and lookups already granted complete with the old one.
 Updates apply in the order written, and a read returns the register-side map.
-If the core is in reset, the write is acknowledged at once with CORE_RESET set, and the core receives the value with the map re-sent after its reset.
+If the core is in reset, the write is acknowledged with CORE_RESET set, from the third edge on, and the core receives the value with the map re-sent after its reset.
 
 Counters
 --------
@@ -323,13 +329,16 @@ CHUNKS                           1 for each accepted beat with ``val_last`` 1
 LOADS                            1 for each accepted dictionary load
 ================================ ==========================================================================================
 
+An arbitration cycle is a cycle in which the group under arbitration may request.
+A cycle in which a load holds one of the group's banks counts as one.
+A cycle in which a new group waits for a free group slot on the return side, before it first requests, does not.
 A group whose eight lanes read eight addresses of one bank with no mirror, for example, is served in eight cycles and adds 28 to RETRIES in ``dgu`` and 7 in ``dgu_meco``.
 The revisions differ only in RETRIES, and they are listed under Revisions in *Biak-DGU specification*.
 
 Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` only.
 A counter read asks the core for a snapshot of that counter, and the core copies it into a snapshot register that ``rst_n`` does not clear.
-The read returns the counter's value in one cycle between the request and the acknowledge.
-If the core is in reset, or enters reset before it answers, the read is acknowledged with 0 and CORE_RESET set.
+The read returns the counter's value in one cycle between the request and the acknowledge, which comes at the sixth ``reg_clk`` edge after the edge that takes the request, at any phase of ``clk``.
+If the core is in reset, or enters reset before it answers, the read is acknowledged with 0 and CORE_RESET set, from the third edge to the sixth.
 
 Requests that meet
 ==================
@@ -353,7 +362,7 @@ The grant rules are listed under Arbitration in *Biak-DGU specification*.
    * - Lanes of two groups
      - They never meet. A group enters arbitration only after all lanes of the group before it have been served.
    * - Load and lookup on one SRAM
-     - They are never granted in one cycle, because the load has priority. A lookup granted before the load reads the old value, one granted after reads the new value.
+     - They are never granted in one cycle, because the load has priority. A lookup granted before the load reads the old value, one granted after reads the new value. Loads on a bank in every cycle hold its lookups until they pause.
    * - Load and a lookup of the running chunk on the same code
      - The order is free, and the lookup returns the old or the new value.
    * - Two loads of one code
@@ -363,7 +372,7 @@ The grant rules are listed under Arbitration in *Biak-DGU specification*.
    * - Mirror-map update and lookups
      - Lookups not granted when the update applies lose their mirror hit and fall back to their banks. Lookups already granted complete.
    * - Mirror-map update and loads
-     - A load accepted after the MIRROR_MAP write is acknowledged writes the mirrors of the new map. For a load accepted earlier, the map used is free, and a re-banked mirror must be reloaded after the acknowledge.
+     - A load accepted before the host raises ``reg_req`` for the MIRROR_MAP write writes the mirrors of the old map, and for one accepted between that and the acknowledge the map used is free. A load accepted after the acknowledge writes the mirrors of the new map, and a re-banked mirror must be reloaded after the acknowledge.
    * - Two MIRROR_MAP writes
      - They apply in the order written, each acknowledged after it applies.
    * - START while a chunk runs
@@ -382,6 +391,8 @@ Clocks and resets
 ``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs, and each is synchronized in its own domain, which times both assertion and release to an edge of that domain's clock.
 A reset must last at least four cycles of its domain's clock, and the clock must run during that time.
 A domain enters reset by the fourth edge of its clock after its reset input falls, and leaves it by the fourth edge after the input rises.
+Cycle counts given for paths between the domains assume that each synchronizer passes a change at the second edge of its clock, as it does in RTL simulation.
+A first flop that goes metastable can add one edge for each synchronizer on the path.
 Transfers accepted after the reset input falls can be discarded with the rest of the domain's state.
 The dictionary SRAMs are never reset.
 
@@ -403,10 +414,10 @@ Core reset alone
      - No beat until a new chunk runs.
    * - ``dict_``
      - ``dict_ready`` low. A load accepted after ``rst_n`` fell is written whole or not at all.
-     - ``dict_ready`` stays low until MAP_LOST falls.
+     - ``dict_ready`` stays low until MAP_LOST falls. With the register side out of reset when ``rst_n`` rises, MAP_LOST falls 28 to 37 ``clk`` cycles after the rise, and ``dict_ready`` rises one cycle later. A mirror-map update on its way to the core when ``rst_n`` falls can move the fall to between 6 and 61 cycles after the rise.
    * - ``reg_``
-     - Accesses continue. A MIRROR_MAP write or counter read is acknowledged at once with CORE_RESET set, and a counter read returns 0. A start pending when the core enters reset is dropped (PENDING cleared, CORE_RESET set). A START written while the core is in reset stays pending.
-     - The register side re-sends its map at once, and MAP_LOST falls when the core has applied it. Until then the core takes no descriptor. Counters restart from 0.
+     - Accesses continue. A MIRROR_MAP write or counter read is acknowledged with CORE_RESET set, and a counter read returns 0. A start pending when the core enters reset is dropped (PENDING cleared, CORE_RESET set). A START accepted up to the edge at which the register side sees MAP_LOST rise, the second or third ``reg_clk`` edge after ``rst_n`` falls, is dropped in the same way, also when the reset has already ended. A START accepted after that stays pending.
+     - The register side re-sends its map at once, and MAP_LOST falls when the core has applied it. Until then the core takes no descriptor. Without another update on its way, STATUS shows MAP_LOST low from the sixth or seventh ``reg_clk`` edge after ``rst_n`` rises. Counters restart from 0.
 
 A chunk that the core had taken is lost in the reset.
 BUSY then falls without a ``val_last`` beat, and the host restarts the chunk.

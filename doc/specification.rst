@@ -57,6 +57,7 @@ Pipeline and latency
 ====================
 
 Each cycle the compactor issues one row group, which is the next LANES survivors in row order.
+Lane i carries the group's i-th survivor in row order, lane 0 the earliest.
 A group takes rows from the current bitmap beat and, when the next beat is already waiting in the skid, from that beat too, to avoid idle lanes at the end of a beat.
 Ready signals cross at most one stage combinationally, and each stage boundary that can stall is a skid stage.
 
@@ -108,7 +109,7 @@ Each is a single-port SRAM that serves one address a cycle.
 The loop from pending state through the grants back to pending state must close in one cycle.
 The matrices are computed in REQ and registered. ARB then holds only the priority select and the pending update, and its cells may use SLVT.
 The worst group, eight distinct addresses in one bank, takes eight cycles with no mirror and four with one.
-Each group completes, and no lane starves.
+Each group completes once loads on its banks pause.
 
 The bank and mirror targets of a load are decoded once, in the cycle in which the arbiter reserves them, and travel with the write to the SRAMs one cycle later.
 Decoding them again at the write would let a map update that applies in between add a mirror on which a lookup has just been granted (SR-1 in *Biak-DGU design review*).
