@@ -123,7 +123,9 @@ Its bitmap and codes then arrive as follows:
 The width is checked on each word of a chunk.
 A first word whose width is 0 or 12 to 15 is taken as width 11.
 A word whose width is outside 1 to 11, or differs from the first word's, sets WIDTH_ERROR, and the chunk still runs with the first word's width after that clamp.
-WIDTH_ERROR stays set until the core takes the next descriptor.
+WIDTH_ERROR is sticky and is cleared only by the host (STATUS below), so the next chunk never clears it.
+The core checks every word of a chunk before it presents the chunk's ``val_last`` beat, and the bit reads 1 at most four ``reg_clk`` cycles after the check.
+To learn which chunk a width error belongs to, the host clears WIDTH_ERROR while no chunk runs, starts the chunk alone, and reads STATUS after a read that has returned BUSY 0.
 
 At w = 11 the code of row 23 crosses from word 0 into word 1:
 
@@ -281,8 +283,7 @@ Bit       Name           Set                                                    
                          ``val_last`` beat has not been accepted (live)
 1         PENDING        a START write is accepted                                the core takes the descriptor, the start is dropped, ``reg_rst_n``
 2         MAP_LOST       ``rst_n`` (live level from the core)                     the core has applied the map re-sent after its reset
-3         WIDTH_ERROR    a width error in the running chunk (live level from      the core takes the next descriptor, ``rst_n``
-                         the core)
+3         WIDTH_ERROR    a width error in a column word                           writing 1, ``reg_rst_n``
 8         START_REFUSED  a START write while PENDING is set                       writing 1, ``reg_rst_n``
 9         CORE_RESET     a start dropped, or a MIRROR_MAP write or counter read   writing 1, ``reg_rst_n``
                          answered because the core is in reset

@@ -86,10 +86,27 @@ The window loads as many words in a cycle as the skid holds, and a chunk start c
 
 Latency is counted for each output beat as defined in *Biak-DGU interface*.
 A beat whose last group issues at once leaves 9 cycles after the edge that accepts its bitmap beat, one cycle for each stage after IN.
-The worst conflict-free case is a dense beat (16 survivors) behind the two groups of the previous dense beat.
-Its last group issues three cycles late, two for the previous beat's groups and one for its own first group, which gives 9 + 3 = 12 cycles.
-Against the limit of 13 cycles one cycle is spare, and the pipeline may gain at most one stage beyond the ten above.
+The worst conflict-free case is a dense beat (16 survivors) that reaches CMP with survivors of earlier beats still ahead of it.
+With a survivors ahead, its last group issues ceil((a + 16) / LANES) − 1 cycles late.
+
+The input queue bounds a.
+It holds up to three beats and takes a third beat only when the coming head is used up by one group.
+Below eight lanes it also takes a third beat only when the running chunk goes on past that beat and when the coming head and the beat behind it hold at most 6 × LANES − 16 survivors.
+A beat still at the pins counts as 16 survivors there.
+
+===== ============================ ========== =============== =======
+LANES Groups for 16 survivors      Largest a  Last group late Latency
+===== ============================ ========== =============== =======
+8     2                            16         3               12
+7     3                            16         4               13
+6     3                            14         4               13
+===== ============================ ========== =============== =======
+
+At eight lanes a chunk boundary in the queue adds at most the cycle of the empty ``val_last`` beat that follows a chunk ending on a full beat.
+Below eight lanes the boundary's partial group would add a group, so a third beat is not taken across it.
+Against the limit of 13 cycles one cycle is spare at eight lanes, and the pipeline may gain at most one stage beyond the ten above.
 That stage goes where placed timing shows a split is needed, and EXT and ARB are the likely places.
+At six and seven lanes no cycle is spare.
 
 Conflict-free, with survivors and column words waiting and ``val_ready`` high, one group passes ARB each cycle, which is one value per lane per cycle.
 
@@ -471,18 +488,18 @@ The synthesized cell count stays the design's size, and the spares are counted a
 
 A spare group holds 17 cells:
 
-============================================= ===== =====================================
-Cells                                         Count Use
-============================================= ===== =====================================
+============================================= ====== =====================================
+Cells                                         Count  Use
+============================================= ====== =====================================
 ``NAND2x1``, ``NOR2x1``                       1 each logic
 ``INVx1``, ``INVx2``                          1 each logic, polarity
 ``AOI22x1``, ``OAI22x1``                      1 each two-level logic, muxes
 ``XOR2x2``, ``AND2x2``, ``OR2x2``             1 each logic
-``BUFx4``                                     1     repeater
+``BUFx4``                                     1      repeater
 ``NAND2x1``, ``NOR2x1``, ``INVx1`` in SLVT    1 each fast paths, since a metal change can't swap threshold
-``SDFHx1``                                    2     state, on the group's clock and scan chain
+``SDFHx1``                                    2      state, on the group's clock and scan chain
 ``TIEHIx1``, ``TIELOx1``                      1 each constants for the group and for a change
-============================================= ===== =====================================
+============================================= ====== =====================================
 
 All other cells are LVT.
 Every gate input is tied to the group's tie-low cell, and no gate output drives a cell.

@@ -86,8 +86,6 @@ module dgu #(
   wire         cmp_first;
   wire         cmp_empty_chunk;
   wire [4:0]   cmp_tail_rows;
-  wire         cmp_chunk_id;
-  wire         chunk_id;
   wire [767:0] window_data;
   wire [1:0]   window_count;
   wire [2:0]   word_count;
@@ -135,8 +133,6 @@ module dgu #(
     .cmp_first(cmp_first),
     .cmp_empty_chunk(cmp_empty_chunk),
     .cmp_tail_rows(cmp_tail_rows),
-    .cmp_chunk_id(cmp_chunk_id),
-    .chunk_id(chunk_id),
     .ev_rows(ev_rows)
   );
 
@@ -170,9 +166,6 @@ module dgu #(
     .cmp_first(cmp_first),
     .cmp_empty_chunk(cmp_empty_chunk),
     .cmp_tail_rows(cmp_tail_rows),
-    .cmp_chunk_id(cmp_chunk_id),
-    .chunk_id(chunk_id),
-    .desc_take(desc_take),
     .window_data(window_data),
     .window_count(window_count),
     .word_count(word_count),

@@ -54,6 +54,7 @@ module dgu_cdc (
   reg map_armed;
   reg snapshot_ack;
   reg snapshot_armed;
+  reg [4:0] width_error_hold;
   reg width_error_level;
 
   // core to reg_clk
@@ -326,9 +327,7 @@ module dgu_cdc (
     if (reset) begin
       snapshot_ack <= 1'b0;
       snapshot_armed <= 1'b0;
-      width_error_level <= 1'b0;
     end else begin
-      width_error_level <= width_error;
 
       if (core_settled & ~snapshot_request_sync) begin
         snapshot_ack <= 1'b0;
@@ -338,6 +337,23 @@ module dgu_cdc (
       if (snapshot_capture) begin
         snapshot_ack <= 1'b1;
       end
+    end
+  end
+
+  // width error level
+  // each width error holds the level for 32 cycles, over three reg_clk periods,
+  // so that the register side samples it however short the error was
+  always @(posedge clk) begin
+    if (reset) begin
+      width_error_hold <= 5'd0;
+      width_error_level <= 1'b0;
+    end else begin
+      if (width_error) begin
+        width_error_hold <= 5'd31;
+      end else if (width_error_hold != 5'd0) begin
+        width_error_hold <= width_error_hold - 5'd1;
+      end
+      width_error_level <= width_error | (width_error_hold != 5'd0);
     end
   end
 

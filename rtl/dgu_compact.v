@@ -20,8 +20,6 @@ module dgu_compact #(
   output reg        cmp_first,
   output reg        cmp_empty_chunk,
   output reg [4:0]  cmp_tail_rows,
-  output reg        cmp_chunk_id,
-  output reg        chunk_id,
   output     [5:0]  ev_rows
 );
 
@@ -165,8 +163,16 @@ module dgu_compact #(
   assign beat_pop = pops;
   assign desc_take = desc_valid & (~active | issue & group_last);
 
-  // a third beat is let in only when the coming head is used up by one group,
-  // which keeps a dense beat from waiting behind two others
+  // third beat
+  // a third beat is let in only when the coming head is used up by one group.
+  // Below eight lanes the running chunk must also go on past the third beat,
+  // and the coming head and the beat behind it must hold at most 6 x LANES - 16
+  // survivors (a beat still at the pins counts as 16), so that a dense third
+  // beat has its last group issued within five groups.
+  localparam AHEAD_LIMIT = 6 * LANES - 16;
+  localparam AHEAD_FREE = LANES + 16 <= AHEAD_LIMIT;
+  localparam BOUNDARY_FREE = LANES >= 8;
+
   reg [4:0] fresh_count [0:2];
   integer r;
 
@@ -179,20 +185,44 @@ module dgu_compact #(
     end
   end
 
+  reg       coming_light;
+  reg [5:0] coming_rows;
+  reg [4:0] behind_rows;
+  reg       chunk_goes_on;
+
   always @(*) begin
     if (~active | empty_chunk) begin
-      head_light = fresh_count[0] <= LANES;
+      coming_light = fresh_count[0] <= LANES;
+      coming_rows = {1'b0, fresh_count[0]};
+      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      chunk_goes_on = 1'b0;
     end else if (~issue) begin
-      head_light = pop_head;
+      coming_light = pop_head;
+      coming_rows = {1'b0, head_count};
+      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      chunk_goes_on = ~|final_at[2:0];
     end else if (~pop_head) begin
-      head_light = head_count <= 2 * LANES;
+      coming_light = head_count <= 2 * LANES;
+      coming_rows = {1'b0, head_count} - LANES;
+      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      chunk_goes_on = ~|final_at[2:0];
     end else if (pop_next) begin
-      head_light = fresh_count[2] <= LANES;
+      coming_light = fresh_count[2] <= LANES;
+      coming_rows = {1'b0, fresh_count[2]};
+      behind_rows = 5'd16;
+      chunk_goes_on = 1'b0;
     end else if (next_view) begin
-      head_light = total_count <= 2 * LANES;
+      coming_light = total_count <= 2 * LANES;
+      coming_rows = total_count - LANES;
+      behind_rows = beat_valid[2] ? fresh_count[2] : 5'd16;
+      chunk_goes_on = ~|final_at;
     end else begin
-      head_light = fresh_count[1] <= LANES;
+      coming_light = fresh_count[1] <= LANES;
+      coming_rows = {1'b0, fresh_count[1]};
+      behind_rows = beat_valid[2] ? fresh_count[2] : 5'd16;
+      chunk_goes_on = ~|final_at;
     end
+    head_light = coming_light & (BOUNDARY_FREE | chunk_goes_on & (AHEAD_FREE | coming_rows + {1'b0, behind_rows} <= AHEAD_LIMIT));
   end
 
   wire [4:0] head_rows = final_at[0] ? tail_rows : 5'd16;
@@ -281,7 +311,6 @@ module dgu_compact #(
       head_mask <= 16'hffff;
       head_mask_copy <= 16'h0000;
       next_mask_copy <= 16'h0000;
-      chunk_id <= 1'b0;
     end else if (desc_take) begin
       active <= 1'b1;
       first_group <= 1'b1;
@@ -289,7 +318,6 @@ module dgu_compact #(
       head_mask <= desc_final_at[0] ? desc_tail_mask : 16'hffff;
       head_mask_copy <= desc_final_at[0] ? desc_tail_mask : 16'hffff;
       next_mask_copy <= desc_final_at[0] ? 16'h0000 : desc_final_at[1] ? desc_tail_mask : 16'hffff;
-      chunk_id <= ~chunk_id;
     end else if (issue) begin
       active <= ~group_last;
       first_group <= 1'b0;
@@ -325,7 +353,6 @@ module dgu_compact #(
     cmp_first <= first_group;
     cmp_empty_chunk <= empty_chunk;
     cmp_tail_rows <= tail_rows;
-    cmp_chunk_id <= chunk_id;
   end
 
   always @(posedge clk) begin

@@ -121,6 +121,8 @@ module dgu_packer #(
   end
 
   // output register and skid
+  // the reset opens the output gate too, so that the value port clears in the
+  // same cycle as val_valid even while a stalled beat holds the gate shut
   wire out_load = val_ready | ~val_valid;
   wire skid_load = ~skid_full & emit & ~out_load;
   wire out_clk;
@@ -128,7 +130,7 @@ module dgu_packer #(
 
   dgu_clock_gate u_out_gate (
     .clk(clk),
-    .enable(out_load),
+    .enable(out_load | reset),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
@@ -141,7 +143,7 @@ module dgu_packer #(
   );
 
   always @(posedge out_clk) begin
-    if (skid_full) begin
+    if (skid_full & ~reset) begin
       val_data <= skid_data;
       val_count <= skid_count;
       val_last <= skid_last;

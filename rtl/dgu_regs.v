@@ -33,6 +33,7 @@ module dgu_regs (
   reg [31:0] row_count;
   reg        start_refused;
   reg        core_reset_seen;
+  reg        width_error_seen;
   reg        request_seen_low;
   reg        map_wait;
   reg        snapshot_wait;
@@ -55,7 +56,7 @@ module dgu_regs (
     core_reset_seen,
     start_refused,
     4'd0,
-    status_width_error,
+    width_error_seen | status_width_error,
     status_map_lost,
     pending,
     pending | status_busy
@@ -175,6 +176,7 @@ module dgu_regs (
     if (reg_reset) begin
       start_refused <= 1'b0;
       core_reset_seen <= 1'b0;
+      width_error_seen <= 1'b0;
     end else begin
       if (write_status & reg_wdata[8]) begin
         start_refused <= 1'b0;
@@ -187,6 +189,12 @@ module dgu_regs (
       end
       if (core_reset_set) begin
         core_reset_seen <= 1'b1;
+      end
+      if (write_status & reg_wdata[3]) begin
+        width_error_seen <= 1'b0;
+      end
+      if (status_width_error) begin
+        width_error_seen <= 1'b1;
       end
     end
   end

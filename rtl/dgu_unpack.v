@@ -13,9 +13,6 @@ module dgu_unpack #(
   input                     cmp_first,
   input                     cmp_empty_chunk,
   input      [4:0]          cmp_tail_rows,
-  input                     cmp_chunk_id,
-  input                     chunk_id,
-  input                     desc_take,
   input      [767:0]        window_data,
   input      [1:0]          window_count,
   input      [2:0]          word_count,
@@ -29,7 +26,7 @@ module dgu_unpack #(
   output reg                width_error
 );
 
-  localparam RECORD = 15 + 11 * LANES;
+  localparam RECORD = 14 + 11 * LANES;
 
   reg              ext_valid;
   reg [RECORD-1:0] ext_record;
@@ -42,12 +39,11 @@ module dgu_unpack #(
 
   reg [1:0] pending;
   reg [3:0] pending_raw;
-  reg       pending_chunk_id;
   reg [3:0] group_raw;
   reg [3:0] group_width;
   reg [7:0] group_base;
 
-  wire [1:0] ext_drop = ext_record[RECORD-6:RECORD-7];
+  wire [1:0] ext_drop = ext_record[RECORD-5:RECORD-6];
 
   // width of the chunk, from its first word when the group opens a chunk
   // a group fires here only while the skid entry is empty, so just the pending
@@ -168,7 +164,7 @@ module dgu_unpack #(
   wire [9:0] chunk_end = position(chunk_rows, cmp_first, first_width, group_width, group_base) + 10'd255;
   wire [1:0] group_drop = cmp_empty_chunk ? 2'd0 : cmp_last ? chunk_end[9:8] : advance[9:8];
 
-  wire [RECORD-1:0] ofs_record = {group_end[9:8], end_partial, cmp_chunk_id, cmp_last, group_drop, raw, width, lane_valid, lane_offset};
+  wire [RECORD-1:0] ofs_record = {group_end[9:8], end_partial, cmp_last, group_drop, raw, width, lane_valid, lane_offset};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -187,13 +183,15 @@ module dgu_unpack #(
   wire [LANES-1:0]    ext_lane_valid = ext_record[LANES*11-1:LANES*10];
   wire [3:0]          ext_width = ext_record[LANES*11+3:LANES*11];
   wire [3:0]          ext_raw = ext_record[LANES*11+7:LANES*11+4];
-  wire                ext_last = ext_record[RECORD-5];
-  wire                ext_chunk_id = ext_record[RECORD-4];
+  wire                ext_last = ext_record[RECORD-4];
   wire                ext_end_partial = ext_record[RECORD-3];
   wire [1:0]          ext_end_word = ext_record[RECORD-1:RECORD-2];
 
-  // the window must hold the word in which the last code ends
-  wire ext_words_held = ~|ext_lane_valid | (ext_end_partial ? window_count > ext_end_word : window_count >= ext_end_word);
+  // the window must hold the word in which the last code ends, and a chunk's
+  // last group waits for every word of its chunk, so that each word is width
+  // checked before the chunk's val_last beat leaves
+  wire ext_codes_held = ~|ext_lane_valid | (ext_end_partial ? window_count > ext_end_word : window_count >= ext_end_word);
+  wire ext_words_held = ext_codes_held & (~ext_last | {1'b0, ext_drop} <= word_count);
   wire ext_send = |ext_lane_valid | ext_last;
   wire ext_fire = ext_valid & (pending == 2'd0) & ext_words_held & (~ext_send | ~x_skid_valid);
 
@@ -221,7 +219,6 @@ module dgu_unpack #(
   assign drop = ext_fire ? fire_drop : wait_drop;
 
   wire [3:0] check_raw = ext_fire ? ext_raw : pending_raw;
-  wire       check_chunk_id = ext_fire ? ext_chunk_id : pending_chunk_id;
   reg        width_bad;
   integer t;
 
@@ -236,25 +233,17 @@ module dgu_unpack #(
     end
   end
 
-  // a word of a chunk whose successor is already taken no longer sets the
-  // level, and both outcomes of the take are prepared because it comes late
-  wire same_chunk = check_chunk_id == chunk_id;
-  wire error_if_taken = width_bad & ~same_chunk;
-  wire error_if_kept = width_error | width_bad & same_chunk;
-
   always @(posedge clk) begin
     if (reset) begin
       pending <= 2'd0;
       pending_raw <= 4'd0;
-      pending_chunk_id <= 1'b0;
       width_error <= 1'b0;
     end else begin
       pending <= ext_fire ? ext_drop - fire_drop : pending - wait_drop;
       if (ext_fire) begin
         pending_raw <= ext_raw;
-        pending_chunk_id <= ext_chunk_id;
       end
-      width_error <= desc_take ? error_if_taken : error_if_kept;
+      width_error <= width_bad;
     end
   end
 
