@@ -87,7 +87,7 @@ early: $(PLACED)
 early-synth: $(BUILD)/1_synth.v
 	$(SIGNOFF) --early $(BUILD)/1_synth.v --out build/signoff-early-synth
 
-CI_STEPS := check-x ci-flow early check-floorplan meco-bench-ci
+CI_STEPS := check-x bench-lanes ci-flow early check-floorplan meco-bench-ci
 
 # The bench step runs beside the flow, since each leaves cores for the other.
 ci:
@@ -95,7 +95,7 @@ ci:
 	@$(MAKE) --no-print-directory bench > build/ci_bench.log 2>&1 & bench_pid=$$!; \
 	passed=0; failed=0; flow=ok; \
 	for step in $(CI_STEPS); do \
-	  if [ $$flow = failed ] && [ $$step != check-x ] && [ $$step != meco-bench-ci ]; then \
+	  if [ $$flow = failed ] && [ $$step != check-x ] && [ $$step != bench-lanes ] && [ $$step != meco-bench-ci ]; then \
 	    echo "$$step: not run, the flow failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then \

@@ -269,15 +269,40 @@ package dgu_model;
       return retries;
     endfunction
 
-    // groups are the next LANES survivors of the chunk. That holds whatever the
-    // bitmap timing when every beat has a multiple of LANES survivors.
-    function int chunk_retries(const ref int codes[$]);
+    // a group takes the next LANES survivors of the head beat and the beat
+    // behind it, so a group that uses up both beats can be short. The count is
+    // exact whenever the beat behind the head waits in the skid as each group
+    // forms, as in a dense stream or a chunk whose beats all wait before its
+    // start, and whenever every beat has a multiple of LANES survivors.
+    function int chunk_retries(const ref int codes[$], const ref int sources[$], input longint beats);
+      int left[$];
       int retries;
+      int head;
+      int first;
+      int available;
       int size;
+      for (longint b = 0; b < beats; b++) begin
+        left.push_back(0);
+      end
+      foreach (sources[i]) begin
+        left[sources[i]]++;
+      end
       retries = 0;
-      for (int first = 0; first < codes.size(); first += LANES) begin
-        size = (codes.size() - first >= LANES) ? LANES : codes.size() - first;
+      first = 0;
+      head = 0;
+      while (head < beats) begin
+        available = left[head] + ((head + 1 < beats) ? left[head + 1] : 0);
+        size = (available > LANES) ? LANES : available;
         retries += group_retries(codes, first, size);
+        first += size;
+        if (left[head] > LANES) begin
+          left[head] -= LANES;
+        end else if (available <= LANES) begin
+          head += 2;
+        end else begin
+          left[head + 1] -= size - left[head];
+          head++;
+        end
       end
       return retries;
     endfunction
@@ -287,8 +312,7 @@ package dgu_model;
     function void build_chunk(int chunk, longint rows, const ref logic [15:0] bitmap[$],
                               const ref logic [STREAM_BITS-1:0] words[$],
                               const ref logic [3:0] widths[$], ref beat_t beats[$],
-                              ref int codes[$]);
-      int sources[$];
+                              ref int codes[$], ref int sources[$]);
       int width;
       width = (widths.size() > 0) ? clamp_width(int'(widths[0])) : CODE_BITS;
       survivors(rows, bitmap, words, width, codes, sources);

@@ -4,8 +4,10 @@ module dgu_tb;
 
   localparam int LATENCY_LIMIT = 13;
 
-  // nine stages behind IN plus three groups ahead, for the ten-stage pipeline
-  localparam int DENSE_LATENCY = 12;
+  // nine stages behind IN plus three groups ahead, for the ten-stage pipeline.
+  // That holds while a dense beat fits in two groups, and below eight lanes
+  // only the 13-cycle limit applies.
+  localparam int DENSE_LATENCY = (2 * LANES >= ROWS_PER_BEAT) ? 12 : LATENCY_LIMIT;
   localparam int REG_TIMEOUT = 400;
 
   localparam logic [5:0] ROW_COUNT = 6'h00;
@@ -347,12 +349,12 @@ module dgu_tb;
   task automatic east_step();
     bit ready;
     beat_t beat;
+    // checked at every edge, through a core reset too, since the rule holds in
+    // the cycle in which the reset withdraws val_valid
     if (!val_valid) begin
       if (val_data !== '0 || val_count !== 4'd0 || val_last !== 1'b0) begin
-        if (!east_quiet) begin
-          fail($sformatf("val_ outputs not zero while val_valid is low: count %0d last %0d",
-                         val_count, val_last));
-        end
+        fail($sformatf("val_ outputs not zero while val_valid is low: count %0d last %0d",
+                       val_count, val_last));
       end
     end
     if (val_valid !== 1'b0 && val_valid !== 1'b1) begin
@@ -668,17 +670,22 @@ module dgu_tb;
     return bits;
   endfunction
 
-  // a random beat with exactly 8 or 16 survivors
+  // a random beat with LANES or 2 x LANES survivors
   function automatic logic [15:0] aligned_bits();
     logic [15:0] bits;
+    int target;
     int picked;
     int i;
+    target = LANES;
     if ($urandom_range(2, 0) == 0) begin
-      return 16'hFFFF;
+      if (2 * LANES == ROWS_PER_BEAT) begin
+        return 16'hFFFF;
+      end
+      target = 2 * LANES;
     end
     bits = '0;
     picked = 0;
-    while (picked < 8) begin
+    while (picked < target) begin
       i = $urandom_range(15, 0);
       if (!bits[i]) begin
         bits[i] = 1'b1;
@@ -702,6 +709,7 @@ module dgu_tb;
       5: return ($urandom_range(1, 0) ? bank : (bank + 1) % BANKS) | ($urandom_range(3, 0) << 3);
       6: return (lane < 4) ? (bank | ($urandom_range(255, 0) << 3)) : ((lane % BANKS) | ($urandom_range(255, 0) << 3));
       7: return s % CODES;
+      8: return (s % BANKS) | ($urandom_range(255, 0) << 3);
       default: return $urandom_range((1 << width) - 1, 0);
     endcase
   endfunction
@@ -760,14 +768,15 @@ module dgu_tb;
                         input bit latency, input bit ordered, output int chunk);
     beat_t beats[$];
     int codes[$];
+    int sources[$];
     sel_item_t sel_item;
     col_item_t col_item;
     chunk = next_chunk;
     next_chunk++;
-    model.build_chunk(chunk, rows, bitmap, words, widths, beats, codes);
+    model.build_chunk(chunk, rows, bitmap, words, widths, beats, codes, sources);
     chunk_first_index[chunk] = next_sel_index;
     chunk_rows[chunk] = rows;
-    chunk_retries[chunk] = model.chunk_retries(codes);
+    chunk_retries[chunk] = model.chunk_retries(codes, sources, reference::beats_needed(rows));
     chunk_latency[chunk] = latency;
     chunk_ordered[chunk] = ordered;
     chunk_worst_latency[chunk] = 0;
@@ -1000,6 +1009,56 @@ module dgu_tb;
     end
   endtask
 
+  // moves the last count words of the column source, in order, to the end of held
+  task automatic withhold_words(input int count, ref col_item_t held[$]);
+    col_item_t taken[$];
+    repeat (count) begin
+      taken.push_front(col_queue.pop_back());
+    end
+    foreach (taken[i]) begin
+      held.push_back(taken[i]);
+    end
+  endtask
+
+  // STATUS is read without pause until every chunk has ended. WIDTH_ERROR is
+  // sticky, so once a read shows it every later read must show it too, until
+  // a write of 1 clears it.
+  task automatic expect_width_error(input string what);
+    logic [31:0] data;
+    bit seen;
+    bit fell;
+    int reads;
+    int ones;
+    seen = 1'b0;
+    ones = 0;
+    fell = 1'b0;
+    reads = 0;
+    reg_gap = 0;
+    while (expected_beats.size() > 0 && reads < 1000) begin
+      reg_rd(STATUS, data);
+      reads++;
+      if (data[WIDTH_ERROR] === 1'b1) begin
+        seen = 1'b1;
+        ones++;
+      end else if (seen && !fell) begin
+        fail($sformatf("%s: WIDTH_ERROR fell at STATUS read %0d without a write of 1", what, reads));
+        fell = 1'b1;
+      end
+    end
+    wait_reg_cycles(4);
+    for (int i = 0; i < 3; i++) begin
+      reg_rd(STATUS, data);
+      if (data[WIDTH_ERROR] !== 1'b1) begin
+        fail($sformatf("%s: WIDTH_ERROR reads 0 after the chunks ended, and read 1 in %0d of %0d reads while they ran",
+                       what, ones, reads));
+        break;
+      end
+    end
+    reg_gap = 2;
+    reg_wr(STATUS, 32'h8);
+    expect_reg(STATUS, 32'h8, 32'h0, $sformatf("%s: WIDTH_ERROR after writing 1", what));
+  endtask
+
   task automatic test_widths();
     logic [15:0] shape[$];
     logic [15:0] bitmap[$];
@@ -1010,6 +1069,7 @@ module dgu_tb;
     longint rows;
     int gap_two;
     int gap_one;
+    int spacing;
     int waited;
     col_item_t late_words[$];
 
@@ -1041,6 +1101,65 @@ module dgu_tb;
     end
     sel_gap = 20;
     col_gap = 20;
+
+    // a bad last word that arrives after the core has taken the descriptor of
+    // the chunk behind it
+    sel_gap = 0;
+    col_gap = 0;
+    sink_mode = SINK_READY;
+    for (int round = 0; round < 2; round++) begin
+      rows = 16 * $urandom_range(12, 4);
+      shape = {random_bits(60)};
+      make_chunk(rows, 11, 0, 0, shape, bitmap, words);
+      uniform_widths(words.size(), 11, widths);
+      widths[words.size() - 1] = 4'd3;
+      submit(rows, bitmap, words, widths, 1'b0, 1'b1, first_chunk);
+      late_words.delete();
+      withhold_words(1, late_words);
+      start(rows);
+      make_chunk(64, 4, 0, 0, shape, bitmap, words);
+      uniform_widths(words.size(), 4, widths);
+      hold_bitmap = 1'b1;
+      submit(64, bitmap, words, widths, 1'b0, 1'b1, chunk);
+      hold_bitmap = 1'b0;
+      withhold_words(words.size(), late_words);
+      start(64);
+      wait_status(PENDING, 1'b0, 40);
+      while (late_words.size() > 0) begin
+        col_queue.push_back(late_words.pop_front());
+      end
+      while (held_sel.size() > 0) begin
+        sel_queue.push_back(held_sel.pop_front());
+      end
+      expect_width_error($sformatf("%0d-row chunk with a last word of width 3 after the next take", rows));
+    end
+
+    // a bad word shortly before the take of the pending chunk, with every
+    // beat and word of both chunks offered at full rate
+    for (int bad = 7; bad <= 9; bad++) begin
+      shape = {16'hFFFF};
+      make_chunk(256, 11, 0, 0, shape, bitmap, words);
+      uniform_widths(words.size(), 11, widths);
+      widths[bad] = 4'd3;
+      hold_bitmap = 1'b1;
+      submit(256, bitmap, words, widths, 1'b0, 1'b1, first_chunk);
+      late_words.delete();
+      withhold_words(words.size(), late_words);
+      make_chunk(64, 11, 0, 0, shape, bitmap, words);
+      uniform_widths(words.size(), 11, widths);
+      submit(64, bitmap, words, widths, 1'b0, 1'b1, chunk);
+      hold_bitmap = 1'b0;
+      withhold_words(words.size(), late_words);
+      start(256);
+      start(64);
+      while (late_words.size() > 0) begin
+        col_queue.push_back(late_words.pop_front());
+      end
+      while (held_sel.size() > 0) begin
+        sel_queue.push_back(held_sel.pop_front());
+      end
+      expect_width_error($sformatf("256-row chunk with word %0d of width 3 before the next take", bad));
+    end
 
     // the later words of a chunk arrive only after its last group has fired,
     // and the next chunk starts while the drop of those words still waits
@@ -1090,7 +1209,9 @@ module dgu_tb;
     wait_idle(4000);
 
     // back-to-back 32-row chunks at w = 11; the second chunk's first group
-    // needs two stream words, or one at w = 8
+    // needs two stream words, or one at w = 8. Its survivors are four rows
+    // apart, or five at six lanes, so that the group ends in rows 23 to 31.
+    spacing = (LANES > 6) ? 4 : 5;
     sel_gap = 0;
     col_gap = 0;
     sink_mode = SINK_READY;
@@ -1105,7 +1226,10 @@ module dgu_tb;
         reg_wr(ROW_COUNT, 32);
         reg_wr(START, 32'h1);
         submit(32, bitmap, words, widths, 1'b1, 1'b1, first_chunk);
-        shape = {16'h1111};
+        shape = {16'h0000, 16'h0000};
+        for (int r = 0; r < 32; r += spacing) begin
+          shape[r / 16][r % 16] = 1'b1;
+        end
         make_chunk(32, round == 0 ? 11 : 8, 1, 0, shape, bitmap, words);
         uniform_widths(words.size(), round == 0 ? 11 : 8, widths);
         submit(32, bitmap, words, widths, 1'b1, 1'b1, chunk);
@@ -1163,8 +1287,10 @@ module dgu_tb;
     end
 
     // two- and three-beat chunks whose beats wait in the skid before the
-    // start, so every group is the next eight survivors across the two
-    // leading beats and RETRIES is exact whatever the beat densities
+    // start, so every group sees the head beat and the beat behind it and
+    // RETRIES is exact whatever the beat densities. Below eight lanes the
+    // third beat need not wait in the idle skid, so only values are compared.
+    retries_exact = (2 * LANES >= ROWS_PER_BEAT);
     for (int k = 0; k < 48; k++) begin
       rows = $urandom_range(48, 17);
       density = $urandom_range(70, 15);
@@ -1354,9 +1480,11 @@ module dgu_tb;
       start(300);
       wait_idle(4000);
       expect_reg(STATUS, 32'h8, 32'h8, "WIDTH_ERROR after a bad first width");
+      reg_wr(STATUS, 32'h8);
+      expect_reg(STATUS, 32'h8, 32'h0, "WIDTH_ERROR after writing 1");
     end
 
-    // a later word of another width
+    // a later word of another width, then good chunks before and after a clear
     make_chunk(300, 7, 0, 0, shape, bitmap, words);
     uniform_widths(words.size(), 7, widths);
     widths[3] = 4'd6;
@@ -1366,7 +1494,12 @@ module dgu_tb;
     expect_reg(STATUS, 32'h8, 32'h8, "WIDTH_ERROR after a width change");
     run_chunk(100, 5, 0, 0, shape, 1'b0, chunk);
     wait_idle(4000);
-    expect_reg(STATUS, 32'h8, 32'h0, "WIDTH_ERROR cleared by the next chunk");
+    expect_reg(STATUS, 32'h8, 32'h8, "WIDTH_ERROR kept through the next chunk");
+    reg_wr(STATUS, 32'h8);
+    expect_reg(STATUS, 32'h8, 32'h0, "WIDTH_ERROR after writing 1");
+    run_chunk(100, 5, 0, 0, shape, 1'b0, chunk);
+    wait_idle(4000);
+    expect_reg(STATUS, 32'h8, 32'h0, "WIDTH_ERROR after a good chunk");
 
     // a start during a stalled chunk, then a start while one is pending
     sink_mode = SINK_HOLD;
@@ -1542,6 +1675,7 @@ module dgu_tb;
     logic [7:0] map;
     int chunk;
     int hot;
+    int waited;
 
     hot = 3;
     set_mirror(0, hot, 1'b1);
@@ -1609,6 +1743,42 @@ module dgu_tb;
     check_counters("after a short core reset");
     retries_exact = 1'b0;
 
+    // WIDTH_ERROR from a finished chunk, kept through the core reset below
+    shape = {random_bits(60)};
+    make_chunk(160, 9, 0, 0, shape, bitmap, words);
+    uniform_widths(words.size(), 9, widths);
+    widths[2] = 4'd12;
+    submit(160, bitmap, words, widths, 1'b0, 1'b1, chunk);
+    start(160);
+    wait_idle(4000);
+    expect_reg(STATUS, 32'h8, 32'h8, "WIDTH_ERROR before a core reset");
+
+    // core reset on a full beat held by the result writer, so that the reset
+    // withdraws val_valid while the output register is not loading
+    sink_mode = SINK_HOLD;
+    shape = {random_bits(90), random_bits(90)};
+    run_chunk($urandom_range(300, 200), 11, 0, 0, shape, 1'b0, chunk);
+    waited = 0;
+    while (val_valid !== 1'b1 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(3);
+    if (val_valid !== 1'b1 || val_count !== 4'd8) begin
+      fail($sformatf("bench: no full beat held at the core reset, val_valid %b count %0d",
+                     val_valid, val_count));
+    end
+    core_reset_assert();
+    wait_cycles(6);
+    core_reset_release(1'b0);
+    sink_mode = SINK_READY;
+    wait_status(MAP_LOST, 1'b0, 40);
+    expect_reg(STATUS, 32'hB, 32'h8, "STATUS after a core reset on a held beat");
+    reg_wr(STATUS, 32'h8);
+    expect_reg(STATUS, 32'h8, 32'h0, "WIDTH_ERROR after writing 1");
+    dictionary_check(hot);
+    check_counters("after a core reset on a held beat");
+
     // starts racing a core reset
     start_race(-25);
     start_race(-3);
@@ -1658,8 +1828,16 @@ module dgu_tb;
     // mid-traffic with a counter read in flight
     sink_mode = SINK_RANDOM;
     sink_percent = 60;
+    shape = {random_bits(60)};
+    make_chunk(96, 11, 0, 0, shape, bitmap, words);
+    uniform_widths(words.size(), 11, widths);
+    widths[1] = 4'd3;
+    submit(96, bitmap, words, widths, 1'b0, 1'b1, chunk);
+    start(96);
+    wait_idle(4000);
     shape = {random_bits(70), 16'hFFFF};
     run_chunk(2000, 11, 2, 5, shape, 1'b0, chunk);
+    expect_reg(STATUS, 32'h8, 32'h8, "WIDTH_ERROR before reg_rst_n");
     wait_cycles(100);
     fork
       reg_rd(VALUES, data);
@@ -1677,7 +1855,7 @@ module dgu_tb;
     reg_gap = 2;
     expect_reg(MIRROR_MAP, 32'hFF, 32'h0, "MIRROR_MAP after reg_rst_n");
     expect_reg(ROW_COUNT, 32'hFFFF_FFFF, 32'h0, "ROW_COUNT after reg_rst_n");
-    expect_reg(STATUS, 32'h306, 32'h0, "STATUS after reg_rst_n");
+    expect_reg(STATUS, 32'h30E, 32'h0, "STATUS after reg_rst_n");
     wait_idle(20000);
     check_counters("after reg_rst_n");
 
@@ -1761,6 +1939,87 @@ module dgu_tb;
     $display("%s: latency %0d", what, reference_latency);
   endtask
 
+  // dense chunks back to back. The host writes each START as soon as PENDING
+  // reads 0 and offers the chunk's bitmap beats from the acknowledge of that
+  // START, with every column word sent ahead. A chunk of 256 to 384 rows runs
+  // for fewer cycles than a PENDING read and a START write take, so the last
+  // held beats of each chunk are offered only after the next START has been
+  // acknowledged. That START then waits as the pending descriptor, and the
+  // next chunk's beats queue right behind the last dense beats of the chunk.
+  task automatic dense_chain(input int count, input int held);
+    logic [15:0] shape[$];
+    logic [15:0] bitmap[$];
+    logic [255:0] words[$];
+    logic [3:0] widths[$];
+    longint rows[$];
+    int chunks[$];
+    longint start_acked[$];
+    int chunk;
+    int beats;
+    int final_index;
+    int behind;
+    int worst;
+
+    shape = {16'hFFFF};
+    hold_bitmap = 1'b1;
+    for (int c = 0; c < count; c++) begin
+      rows.push_back(16 * $urandom_range(24, 16));
+      make_chunk(rows[c], 11, 8, 0, shape, bitmap, words);
+      uniform_widths(words.size(), 11, widths);
+      submit(rows[c], bitmap, words, widths, 1'b1, 1'b1, chunk);
+      chunks.push_back(chunk);
+    end
+    hold_bitmap = 1'b0;
+
+    reg_gap = 0;
+    reg_wr(ROW_COUNT, 32'(rows[0]));
+    for (int c = 0; c < count; c++) begin
+      if (c > 0) begin
+        wait_status(PENDING, 1'b0, 400);
+      end
+      model.start_chunk();
+      apply_caps();
+      reg_wr(START, 32'h1);
+      start_acked.push_back(cycle);
+      beats = int'(reference::beats_needed(rows[c])) - held;
+      if (c > 0) begin
+        beats += held;
+      end
+      if (c == count - 1) begin
+        beats += held;
+      end
+      for (int k = 0; k < beats; k++) begin
+        sel_queue.push_back(held_sel.pop_front());
+      end
+      if (c + 1 < count) begin
+        reg_wr(ROW_COUNT, 32'(rows[c + 1]));
+      end
+    end
+    reg_gap = 2;
+    wait_idle(8000);
+
+    // a start acknowledged before the final bitmap beat of the chunk ahead was
+    // accepted waited as the pending descriptor
+    behind = 0;
+    worst = 0;
+    for (int c = 0; c < count; c++) begin
+      if (c > 0) begin
+        final_index = chunk_first_index[chunks[c - 1]] + int'(reference::beats_needed(rows[c - 1])) - 1;
+        if (start_acked[c] < sel_accept_cycle[final_index]) begin
+          behind++;
+        end
+      end
+      if (chunk_worst_latency[chunks[c]] > worst) begin
+        worst = chunk_worst_latency[chunks[c]];
+      end
+    end
+    $display("%0d dense chunks, %0d beats held for the next start, %0d starts pending behind a running chunk: worst latency %0d",
+             count, held, behind, worst);
+    if (held > 0 && behind != count - 1) begin
+      fail($sformatf("bench: %0d of %0d starts pending behind a running chunk", behind, count - 1));
+    end
+  endtask
+
   // latency with gaps in the bitmap stream
   task automatic test_latency();
     logic [15:0] shape[$];
@@ -1838,6 +2097,9 @@ module dgu_tb;
                        DENSE_LATENCY));
       end
     end
+
+    dense_chain(12, 0);
+    dense_chain(12, 4);
 
     $display("worst latency over the run: %0d cycles", worst_latency);
     check_counters("latency");

@@ -124,3 +124,59 @@ compare-builds-bad: build/dgu/6_final.gds build/dgu-eco/6_final.gds
 	else \
 	    echo "the digest comparison rejected the swapped GDS digests, as it must"; \
 	fi
+
+# bench at six and seven lanes
+# Sign-off runs the bench at the design's eight lanes only. Each copy of rtl/, model/ and tb/
+# has the default LANES of dgu and of the model package set to N, and the bench is built with
+# sign-off's Verilator options and runs every run of design.json. Each run is meaningful at
+# six and seven lanes, because the bench and model take LANES from the model package. Three
+# checks are judged differently below eight lanes, where a dense beat takes three groups: dense
+# beats across a chunk boundary are held to 13 cycles instead of 12, the conflicts run draws
+# beats of LANES or 2 x LANES survivors so that RETRIES stays exact, and its short chunks sent
+# ahead of their start compare values only, since a third beat need not wait in the idle skid.
+# The C++ is compiled without optimization because the bench's long process takes over ten
+# minutes at -O1, which sign-off also avoids by compiling that process plainly.
+BENCH_LANES := 6 7
+BENCH_LANES_DIR := build/bench-lanes
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
+BENCH_JSON = $(PYTHON_EXE) -c 'import json; bench = json.load(open("design.json"))["bench"]; print(*$(1), sep="\n")'
+
+.PHONY: bench-lanes $(addprefix bench-lanes-,$(BENCH_LANES))
+bench-lanes: $(addprefix bench-lanes-,$(BENCH_LANES))
+
+$(addprefix bench-lanes-,$(BENCH_LANES)): bench-lanes-%:
+	@rm -rf $(BENCH_LANES_DIR)-$*
+	@mkdir -p $(BENCH_LANES_DIR)-$*
+	@cp -r rtl model tb $(BENCH_LANES_DIR)-$*/
+	@sed -i 's/^  parameter LANES = 8$$/  parameter LANES = $*/' $(BENCH_LANES_DIR)-$*/rtl/dgu.v
+	@sed -i 's/^  localparam int LANES = 8;$$/  localparam int LANES = $*;/' $(BENCH_LANES_DIR)-$*/model/dgu_model.sv
+	@for file in rtl/dgu.v model/dgu_model.sv; do \
+	    diff $$file $(BENCH_LANES_DIR)-$*/$$file > $(BENCH_LANES_DIR)-$*/lanes.diff; \
+	    if [ "$$(grep -c '^[<>]' $(BENCH_LANES_DIR)-$*/lanes.diff)" != 2 ] || \
+	        ! grep -qE '^> +(parameter|localparam int) LANES = $*;?$$' $(BENCH_LANES_DIR)-$*/lanes.diff; then \
+	        echo "$$file: the copy does not change exactly the default LANES line to $*"; exit 1; \
+	    fi; \
+	done
+	@$(call BENCH_JSON,json.load(open("design.json"))["files"] + bench["files"]) > $(BENCH_LANES_DIR)-$*/files
+	@$(call BENCH_JSON,[bench["top"]]) > $(BENCH_LANES_DIR)-$*/top
+	@$(call BENCH_JSON,bench["plusargs"]) > $(BENCH_LANES_DIR)-$*/runs
+	@test -s $(BENCH_LANES_DIR)-$*/runs || { echo "design.json names no bench run"; exit 1; }
+	cd $(BENCH_LANES_DIR)-$* && verilator $(BENCH_FLAGS) -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	    --top-module $$(cat top) --Mdir obj -o bench $(abspath $(MODELS)) $$(cat files) \
+	    > build.log 2>&1 || { grep -m5 %Error build.log; exit 1; }
+	@failed=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    log=$(BENCH_LANES_DIR)-$*/run.$$name.log; \
+	    $(BENCH_LANES_DIR)-$*/obj/bench +verilator+seed+1 $$plusargs +period_ns=1.0 > $$log 2>&1; \
+	    code=$$?; \
+	    last=$$(grep -vE '^(FIGURE |- )' $$log | grep -v '^ *$$' | tail -1); \
+	    if [ $$code = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	        echo "lanes $*, $$name: BENCH PASS"; \
+	    else \
+	        echo "lanes $*, $$name: FAILED, $$(grep -m1 '^ERROR' $$log || echo "$$last")"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(BENCH_LANES_DIR)-$*/runs; \
+	[ $$failed = 0 ]
