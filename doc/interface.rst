@@ -106,7 +106,7 @@ The rules hold for the bitmap, column, dictionary and value interfaces alike:
 * Ready outputs are low while the core is in reset, and ``dict_ready`` is also low while MAP_LOST is high.
 
 ``sel_ready`` and ``col_ready`` can be high while no chunk runs.
-Bitmap beats and column words sent ahead of a start are held in the input skids (two entries each beyond the window) and belong to the next chunk that starts.
+Bitmap beats and column words sent ahead of a start are held at the inputs and belong to the next chunk that starts. The inputs hold at least two bitmap beats and five column words (the three-word window and two skid entries).
 
 Chunks
 ======
@@ -172,6 +172,7 @@ Latency is defined for each output beat.
 It runs from the clock edge that accepts (``sel_valid`` and ``sel_ready`` high) the bitmap beat that supplies the beat's last value to the first clock edge after which ``val_valid`` presents the beat.
 For the ``val_last`` beat the bitmap beat counted is the chunk's final bitmap beat.
 It is measured with no bank conflict, with ``val_ready`` held high and with column words waiting, and it must not exceed 13 cycles.
+The bound holds for bitmap beats accepted once the core has taken the chunk's descriptor, and a beat accepted earlier also waits for the take.
 The beat of a zero-row chunk has no bitmap beat to count from and no stated bound.
 
 Throughput
@@ -314,6 +315,7 @@ After a reset of either domain, an update that the block sends by itself can sti
 From the cycle in which the core applies the update, lookups not yet granted use the new map, and lookups already granted complete with the old one.
 Updates apply in the order written, and a read returns the register-side map.
 If the core is in reset, the write is acknowledged with CORE_RESET set, from the third edge on, and the core receives the value with the map re-sent after its reset.
+A write taken one or two ``reg_clk`` edges after ``rst_n`` rises is an exception: the core can clear MAP_LOST with the map re-sent before the write and apply the written value about 33 ``clk`` cycles later, and a load accepted in between writes the mirrors of the earlier map.
 
 Counters
 --------
