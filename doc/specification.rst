@@ -237,8 +237,8 @@ With the planning estimate of 6,000 µm² of standard cells, A = 26,045 µm², w
 The height is then set to a whole number of 0.270 µm rows and the width to a whole number of 0.054 µm sites, which gives 131.76 µm by 197.64 µm (732 rows).
 The row count is kept at 4 modulo 8 so that the flipped macros flush with the north edge have their M4 pins on the track grid.
 
-The RTL is frozen at commit 192f26c, and later changes to it need a reason from a report, a review or a failing test.
-Its synthesis gives 5,782 µm² of cells, so A = 25,609 µm², W = 130.66 µm and H = 195.99 µm.
+The RTL is frozen at commit 651b6ec, and later changes to it need a reason from a report, a review or a failing test.
+The floorplan is sized from the synthesis of the first frozen RTL (commit 192f26c), which gives 5,782 µm² of cells, so A = 25,609 µm², W = 130.66 µm and H = 195.99 µm.
 With 724 rows and whole sites the core is 131.00 µm by 195.48 µm (25,609 µm²).
 The die adds 1.08 µm at the west and east and 2.16 µm at the north and south for the rails, which makes it 133.16 µm by 199.80 µm (26,606 µm²).
 This width is above 126 µm, so the channels stay at 12 µm.
@@ -459,6 +459,7 @@ LANES then stays at 8 unless a smaller value comes nearer 50,000 cells, and a co
 
 The synthesis of commit 192f26c gives 47,626 cells flat and 5,782 µm² of cell area (LEF outlines) at LANES = 8, with 6,434 scan flops and 44 clock gates.
 LANES therefore stays at 8, which is the value nearest 50,000 cells.
+The frozen RTL of commit 651b6ec gives 47,699 cells.
 Before flattening, where logic shared across units is still counted in each, the units divide as follows.
 
 ========================= ======= ==========

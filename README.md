@@ -158,7 +158,8 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage, synthesis through placement with its setup checks, early sign-off, the floorplan check, and the patched bench on the patched RTL |
+| `make ci` | the test command: bench, mutants and coverage, the bench at six and seven lanes, synthesis through placement with its setup checks, early sign-off, the floorplan check, and the patched bench on the patched RTL |
+| `make bench-lanes` | the bench's runs on copies of `rtl/`, `model/` and `tb/` with LANES set to 6 and to 7, since sign-off runs the bench at the design's eight lanes only |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make model` | the Murphi models (outside CI); `make model-three-lanes` checks them at three lanes, in hours |
 | `make -k -j3 signoff` | every stage to GDS for the three configurations, the hand-off views, the project's own checks and the whole sign-off run of each, each run started as soon as its database is written (`make signoff-base`, `signoff-eco`, `signoff-meco` for one alone); `-k` lets the other configurations finish when one sign-off fails; `make stage-times` lists the wall time and memory of each stage |
