@@ -238,9 +238,10 @@ The height is then set to a whole number of 0.270 µm rows and the width to a wh
 The row count is kept at 4 modulo 8 so that the flipped macros flush with the north edge have their M4 pins on the track grid.
 
 The RTL is frozen at commit 651b6ec, and later changes to it need a reason from a report, a review or a failing test.
-The floorplan is sized from the synthesis of the first frozen RTL (commit 192f26c), which gives 5,782 µm² of cells, so A = 25,609 µm², W = 130.66 µm and H = 195.99 µm.
-With 724 rows and whole sites the core is 131.00 µm by 195.48 µm (25,609 µm²).
-The die adds 1.08 µm at the west and east and 2.16 µm at the north and south for the rails, which makes it 133.16 µm by 199.80 µm (26,606 µm²).
+The floorplan is sized from each synthesis of the frozen RTL.
+The synthesis of commit 651b6ec gives 5,774 µm² of cells, so A = 25,593 µm², W = 130.62 µm and H = 195.93 µm.
+With 724 rows and whole sites the core is 130.90 µm by 195.48 µm (25,588 µm²).
+The die adds 1.08 µm at the west and east and 2.16 µm at the north and south for the rails, which makes it 133.06 µm by 199.80 µm (26,585 µm²).
 This width is above 126 µm, so the channels stay at 12 µm.
 
 Macro rows

@@ -1,0 +1,81 @@
+Run release-7: the release build of release 1.2 (commit 21d98a9)
+================================================================
+
+Commit 21d98a9 was cloned into an empty checkout beside the locked files, ``build/`` was
+made a link to an empty folder, and one command started to rebuild the three configurations,
+their views, the own checks and the three sign-off runs with the release bars::
+
+    /usr/bin/time -v make -k -j3 signoff SIGNOFF_FLAGS=--release
+
+It started at 00:28:24 on 24 December 2026 UTC on the 15-core, 47 GB machine at the flow's
+pinned thread counts. ``.ci/run`` with an empty HOME in a clean clone of the same commit ran
+beside it for its first 24 minutes and passed (7 passed, 0 failed). This record was written
+while the I/O ECO was routing, and gives what had finished by then.
+
+Base sign-off
+-------------
+
+``signoff run signoff/dgu.toml -j 4 --release``: **SIGNOFF FAIL**, 28 passed, failed:
+``record``; not applicable: frozen, antenna, rebuilt, levels, faults::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 13626, recorded as 13624 (within 0.02)
+
+The exceptions figures are compared exactly, and the mended RTL puts two more endpoints under
+the SDC's exceptions (the reset ports and the two clock domains). Which two has not been
+traced. ``exceptions`` itself passed. Figures printed by sign-off, against release-6:
+
+=============================== ============ ============
+Figure                          release-6    release-7
+=============================== ============ ============
+setup slack, SS, ps             +26.4        +19.7
+hold slack, FF, ps              +10.5        +11.3
+wire length, um                 466,150      461,395
+power, mW                       62.736       62.755
+synthesized cells               47,626       47,699
+placed cells                    59,089       58,961
+cell area, um2                  7,334.3      7,361.6
+core, um                        131.00 x     130.896 x
+                                195.48       195.48
+die area, um2                   26,606       26,585
+clock skew, ps                  65.7         55.9
+static IR drop, %               1.01         1.01
+timed endpoints                 35,196       35,201
+excepted endpoints              13,624       13,626
+=============================== ============ ============
+
+The core is 0.104 um narrower because ``flow/floorplan.tcl`` sizes it from the synthesized
+cell area (5,774 um2 against 5,782). The via stub stage placed 554 stubs and left 34 spare
+outputs open (release-6: 552 and 36).
+
+Stages
+------
+
+From the stage time files:
+
+=============================== ========== ======== =================================================
+Stage                           Time       Memory   Result
+=============================== ========== ======== =================================================
+synthesis                       2.1 min    0.6 GB   47,699 cells
+global placement                5.8 min    1.4 GB
+detailed placement              2.3 min    1.5 GB
+clock tree                      6.1 min    1.4 GB   setup -13.8 ps at SS before routing
+routing                         119.7 min  27.3 GB  detailed route 23,216, 5,257, 4,696, 12, 0 markers
+routed repair                   1.8 min    1.9 GB
+via stubs                       9.4 min    5.1 GB   554 stubs, 34 outputs open
+final, GDS                      2.5 min    2.5 GB
+base sign-off                   44.5 min   9.4 GB   SIGNOFF FAIL on record
+ECO placement                   2.2 min    2.4 GB
+ECO route, round 1              26.2 min   11.7 GB  40 markers between an ECO net and another
+=============================== ========== ======== =================================================
+
+Every stage took about twice to two and a half times its release-6 time (routing 119.7 min
+against 48.0), on a machine of the same kind after a replacement. The run of the stages
+itself matched the development build of the same RTL begun earlier (the same global-route
+and clock-tree figures).
+
+Not finished when written
+-------------------------
+
+The I/O ECO's further route rounds, its sign-off, the metal-only revision and its sign-off,
+and the views and own checks of the ECO revisions.

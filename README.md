@@ -22,11 +22,28 @@ buildable from that commit.
 
 **Release 1.1** is commit 34bae49, on the RTL of 192f26c. One `make -k -j3 signoff
 SIGNOFF_FLAGS=--release` from a clean clone of that commit (run release-6) rebuilt its
-three configurations to GDS with their views and own checks and ran the three sign-offs in
-2 h 24 min on the 15-core machine, and exited 0 ([release-6](runs/release-6.rst)). All
-three configurations are **signed off**. `.ci/run` with an empty HOME in a clean clone of
-34bae49 passed (6 passed, 0 failed, 8 min). The commits after it change records and
-documents only.
+three configurations and ended with SIGNOFF PASS for each ([release-6](runs/release-6.rst)).
+All three configurations of release 1.1 are **signed off**, and it stays buildable from that
+commit. The table below is of release 1.1.
+
+**Release 1.2** mends three RTL defects that all three configurations of release 1.1 carry
+(commit 651b6ec, [mend-1](runs/mend-1.rst)): the value port kept a stalled beat's data one
+cycle after a core reset cleared `val_valid`; at six and seven lanes a beat could leave 14
+cycles after its bitmap beat; and WIDTH_ERROR was lost when the next descriptor was already
+taken. Each defect has a test in the bench (commit 26eeb8d), and `make bench-lanes` runs the
+bench at six and seven lanes. WIDTH_ERROR is now a sticky bit that the host clears by writing
+1 (*Biak-DGU interface*, STATUS). The release needs a new layout of all three configurations.
+Its release run (release-7, a clean clone of 21d98a9, `make -k -j3 signoff
+SIGNOFF_FLAGS=--release`, started at 00:28 UTC) has built the base, whose sign-off ended
+**SIGNOFF FAIL** on one item, `record`: 13,626 endpoints under the SDC's exceptions against
+the 13,624 of `runs/signoff.csv`, a figure compared exactly. Its other 28 checks passed
+(setup +19.7 ps, hold +11.3 ps, wire 461,395 um, power 62.75 mW, 47,699 cells). The I/O ECO
+and the metal-only revision were still being built when this was written, because detailed
+routing took 120 minutes on this machine against 48 in release-6. **Release 1.2 is not
+signed off.** The RTL, bench and documents of release 1.2 are in place from 21d98a9.
+`.ci/run` with an empty HOME in a clean clone of 21d98a9 passed (7 passed, 0 failed, about 24
+min beside the release build). Release 1.2 needs no script or patch of release 1.1 to be set
+aside: the I/O ECO and the metal-only change are applied to the new base by the same scripts.
 
 | Configuration | Database | RETRIES | Budgets of `sel_`, `dict_`, `val_` | `signoff run --release` |
 |---|---|---|---|---|
@@ -87,6 +104,27 @@ cells).
 
 ## Open items
 
+- Release 1.2 is not signed off (Status above). The base's `record` item needs
+  `runs/signoff.csv` renewed by sign-off's `--record` for the exceptions figures and the run
+  repeated; the source of the two further excepted endpoints has not been traced. The I/O ECO
+  and metal-only sign-offs had not run when this was written.
+- The floorplan is sized from each synthesis, so release 1.2's die is 133.056 um wide, 0.108
+  um narrower than release 1.1's, with the core 130.896 um wide. `doc/integration.rst` still
+  gives release 1.1's outline and east-edge positions, and has not been rewritten for 1.2.
+- The queue rule that holds LANES = 6 and 7 to 13 cycles rests on simulation (a scratch
+  harness of about 4,200 runs a lane count and the bench at six and seven lanes), not on a
+  proof. `make bench-lanes` compiles without optimization and with the project's models of
+  the SRAM and clock gate, not sign-off's.
+- The bench bounds the delay from a width error to WIDTH_ERROR in STATUS only loosely (within
+  three reads after the chunks end, against the four `reg_clk` cycles of the interface), and
+  a write of 1 meeting a new setting in the same cycle is not exercised. A width error found
+  less than 32 `clk` cycles before a core reset can be lost with the chunk.
+- With the register port at 100 MHz, a START written when PENDING reads 0 misses a running
+  chunk of 256 to 384 rows, so the bench's dense chain also holds back each chunk's last
+  four beats to keep every START pending.
+- A MIRROR_MAP write taken one or two `reg_clk` edges after `rst_n` rises reaches the core
+  about 33 `clk` cycles after MAP_LOST falls with the earlier map (a scratch simulation; the
+  interface states it, and it is not mended).
 - 36 of the 588 free spare outputs carry no via stub: 30 found no clear place inside the
   pin, and 6 stood in a marker of the router's check and were taken out again (the stage
   does not see the router's minimum-area extensions of neighbouring vias). A change that
