@@ -5,7 +5,7 @@ dgu,bench_cycles,7276
 dgu,cell_area_um2,7334.28
 dgu,core_area_um2,25608.7
 dgu,die_area_um2,26606.2
-dgu,excepted_endpoints,13624
+dgu,excepted_endpoints,13626
 dgu,exceptions,19
 dgu,hold_slack_ns,0.010541
 dgu,max_delays_ns,11
