@@ -74,8 +74,16 @@ against 48.0), on a machine of the same kind after a replacement. The run of the
 itself matched the development build of the same RTL begun earlier (the same global-route
 and clock-tree figures).
 
+After the base's sign-off, ``signoff run signoff/dgu.toml --only exceptions --record``
+(29 min) on the same databases wrote ``excepted_endpoints`` 13,626 to ``runs/signoff.csv``,
+with ``exceptions`` 19 and ``max_delays_ns`` 11 unchanged, and the file was committed as
+4b4a792. ``signoff run signoff/dgu.toml -j 4 --release`` then started again in a clone of
+4b4a792 whose ``build/`` is release-7's, so on the same databases.
+
 Not finished when written
 -------------------------
+
+The repeated base sign-off.
 
 The I/O ECO's further route rounds, its sign-off, the metal-only revision and its sign-off,
 and the views and own checks of the ECO revisions.
