@@ -9,8 +9,8 @@ their views, the own checks and the three sign-off runs with the release bars::
 
 It started at 00:28:24 on 24 December 2026 UTC on the 15-core, 47 GB machine at the flow's
 pinned thread counts. ``.ci/run`` with an empty HOME in a clean clone of the same commit ran
-beside it for its first 24 minutes and passed (7 passed, 0 failed). This record was written
-while the I/O ECO was routing, and gives what had finished by then.
+beside it for its first 24 minutes and passed (7 passed, 0 failed). The base was built and
+signed off (one item failed, below), and the I/O ECO stopped after its fifth route round.
 
 Base sign-off
 -------------
@@ -66,7 +66,7 @@ via stubs                       9.4 min    5.1 GB   554 stubs, 34 outputs open
 final, GDS                      2.5 min    2.5 GB
 base sign-off                   44.5 min   9.4 GB   SIGNOFF FAIL on record
 ECO placement                   2.2 min    2.4 GB
-ECO route, round 1              26.2 min   11.7 GB  40 markers between an ECO net and another
+ECO route, rounds 1 to 5        89.3 min   11.7 GB  markers between an ECO net and another: 40, 19, 10, 2, 2
 =============================== ========== ======== =================================================
 
 Every stage took about twice to two and a half times its release-6 time (routing 119.7 min
@@ -80,10 +80,29 @@ with ``exceptions`` 19 and ``max_delays_ns`` 11 unchanged, and the file was comm
 4b4a792. ``signoff run signoff/dgu.toml -j 4 --release`` then started again in a clone of
 4b4a792 whose ``build/`` is release-7's, so on the same databases.
 
-Not finished when written
--------------------------
+The I/O ECO failed, so the release stopped
+------------------------------------------
 
-The repeated base sign-off.
+The I/O ECO's route rounds left these markers between an ECO net and another net (from
+``build/dgu-eco/logs/eco_check_N.log``; release-6: 35, 14, 5, 1, 0)::
 
-The I/O ECO's further route rounds, its sign-off, the metal-only revision and its sign-off,
-and the views and own checks of the ECO revisions.
+    round 1: 491 markers in the checked area, 40 between an ECO net and another net, 16 on one ECO net alone
+    round 4: 601 markers in the checked area, 2 between an ECO net and another net, 16 on one ECO net alone
+    round 5: 601 markers in the checked area, 2 between an ECO net and another net, 16 on one ECO net alone
+    markers on ECO nets remain after 5 rounds
+
+Rounds 2 to 5 found 19, 10, 2 and 2. The last two are one M2 short of the ECO net
+``net15927`` near (40.7, 113.5) um: after round 4 against ``_14847_``, after round 5
+against ``_14735_`` a little lower, both held nets that the round does not route. Round 5
+routed ``net15927`` alone. ``flow/eco_route.tcl`` routes the other net of a marker again only
+when the marker repeats in the same place, and here the short moved between two held
+neighbours, so neither was freed. That reading of the reports is the diagnosis; no further
+round was run. The make stopped with ``build/dgu-eco/5_eco_route.odb`` not written, so the
+I/O ECO revision, the metal-only revision, their views, own checks and sign-offs were not
+built. The command exited with status 2 after 4 h 35 min.
+
+ECO route rounds 1 to 5 took 26.2, 24.4, 12.5, 13.9 and 12.3 min (peak 11.7 GB).
+
+A repair of the ECO round rule (routing again the held nets of any marker that stays on an ECO
+net from one round to the next) and a new release run are the next work. The repeated base
+sign-off of the previous section ran on.

@@ -77,6 +77,7 @@ release-6     34bae49  ECO final  +20.4    0        +10.5    0        0      7,3
 release-6     34bae49  metal      +20.4    0        +10.6    0        0      7,393     `release-6.rst <release-6.rst>`_
 release-7     21d98a9  CTS        -13.8    -23      +14.5    n/a      n/a    n/a       `release-7.rst <release-7.rst>`_
 release-7     21d98a9  final      +19.7    0        +11.3    0        0      7,362     `release-7.rst <release-7.rst>`_
+release-7     21d98a9  ECO route  n/a      n/a      n/a      n/a      2      n/a       `release-7.rst <release-7.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -111,4 +112,5 @@ revisions' sign-off runs, on their own budgets; in release-3 both failed on one 
 of the ECO, and in release-4 the ECO passed and the metal-only revision failed on its
 frozen M1 item alone. In release-6 all three passed with the release bars.
 Release-7 builds release 1.2 on the RTL of 651b6ec; its CTS row is the flow's own report, and
-its final row the base's sign-off (SIGNOFF FAIL on ``record`` alone).
+its final row the base's sign-off (SIGNOFF FAIL on ``record`` alone), and its ECO route row
+the markers between an ECO net and another net after the fifth and last round.

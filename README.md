@@ -41,9 +41,12 @@ the 13,624 of `runs/signoff.csv`, a figure compared exactly. Its other 28 checks
 `--only exceptions --record` on that base renewed the figure (commit 4b4a792), and the base's
 `--release` sign-off was started again on release-7's unchanged databases from a clone of
 4b4a792. The I/O ECO
-and the metal-only revision were still being built when this was written, because detailed
-routing took 120 minutes on this machine against 48 in release-6. **Release 1.2 is not
-signed off.** The RTL, bench and documents of release 1.2 are in place from 21d98a9.
+then failed: after its fifth route round one M2 short of an ECO net against a held net
+remained, which moved between two held neighbours so that the round rule did not free either
+([release-7](runs/release-7.rst)). The make stopped after 4 h 35 min, and the I/O ECO and
+metal-only revisions of release 1.2 were not built or signed off. Every stage took two to two
+and a half times its release-6 time on this machine (detailed routing 120 minutes against
+48). **Release 1.2 is not signed off.** The RTL, bench and documents of release 1.2 are in place from 21d98a9.
 `.ci/run` with an empty HOME in a clean clone of 21d98a9 passed (7 passed, 0 failed, about 24
 min beside the release build). Release 1.2 needs no script or patch of release 1.1 to be set
 aside: the I/O ECO and the metal-only change are applied to the new base by the same scripts.
@@ -110,8 +113,10 @@ cells).
 - Release 1.2 is not signed off (Status above). The base's `record` item failed on the
   exceptions figures, which `--record` has renewed, and the repeated sign-off had not ended
   when this was written; the source of the two further excepted endpoints has not been
-  traced. The I/O ECO and metal-only sign-offs had not run when this was written, and their
-  own exceptions figures may move in the same way.
+  traced. The I/O ECO's route left one short on an ECO net after five rounds, so
+  neither ECO revision of release 1.2 was built; `flow/eco_route.tcl` needs to route again
+  the held nets of a marker that stays on an ECO net, and their exceptions figures may then
+  need renewing as the base's did.
 - The floorplan is sized from each synthesis, so release 1.2's die is 133.056 um wide, 0.108
   um narrower than release 1.1's, with the core 130.896 um wide. `doc/integration.rst` still
   gives release 1.1's outline and east-edge positions, and has not been rewritten for 1.2.
