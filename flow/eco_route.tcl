@@ -51,15 +51,30 @@ if {$round == 1} {
         }
     }
 
-    # A marker that the round before left in the same place is not cleared by routing the
-    # ECO net again, as happens at a pin, so the other net in it is routed again as well,
-    # unless it is a clock net.
+    # An ECO net that was in a marker after the round before as well is not cleared by
+    # routing it again alone, as happens at a pin or where it moves from one held neighbour
+    # to the next, so the other nets of its marker are routed again too, unless they are
+    # clock nets.
     if {$round > 2} {
         set file [open $eco_dir/reports/eco_markers_[expr {$round - 2}].txt]
         set before [split [string trim [read $file]] \n]
         close $file
+        set marked_before {}
+        foreach marker $before {
+            foreach name [lrange $marker 6 end] {
+                if {$name in $all_eco_nets} {
+                    lappend marked_before $name
+                }
+            }
+        }
         foreach marker $last {
-            if {$marker ni $before} continue
+            set repeated 0
+            foreach name [lrange $marker 6 end] {
+                if {$name in $marked_before} {
+                    set repeated 1
+                }
+            }
+            if {!$repeated} continue
             foreach name [lrange $marker 6 end] {
                 if {$name in $all_eco_nets} continue
                 set net [$block findNet $name]
