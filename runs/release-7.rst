@@ -103,6 +103,20 @@ built. The command exited with status 2 after 4 h 35 min.
 
 ECO route rounds 1 to 5 took 26.2, 24.4, 12.5, 13.9 and 12.3 min (peak 11.7 GB).
 
-A repair of the ECO round rule (routing again the held nets of any marker that stays on an ECO
-net from one round to the next) and a new release run are the next work. The repeated base
-sign-off of the previous section ran on.
+Commit 93114ea changes the round rule: the held nets of a marker are routed again whenever its
+ECO net was also in a marker after the round before. A scratch sixth round with it, on a copy
+of ``build/dgu-eco`` after round 5, routed ``net15927`` and ``_14735_`` again in 2.1 min, and
+its check gave::
+
+    round 6: 599 markers in the checked area, 0 between an ECO net and another net, 16 on one ECO net alone
+
+No fill, final stage or sign-off ran on that scratch database, and the rule has not run from
+round 1 in a build. A new release run is the next work.
+
+Repeated base sign-off
+----------------------
+
+``signoff run signoff/dgu.toml -j 4 --release`` in the clone of 4b4a792 on release-7's
+databases: **SIGNOFF PASS**, 29 passed (``record`` 18 of 18); not applicable: frozen,
+antenna, rebuilt, levels, faults; 50.9 min beside the ECO rounds. Its figures equal the first
+run's.

@@ -112,5 +112,6 @@ revisions' sign-off runs, on their own budgets; in release-3 both failed on one 
 of the ECO, and in release-4 the ECO passed and the metal-only revision failed on its
 frozen M1 item alone. In release-6 all three passed with the release bars.
 Release-7 builds release 1.2 on the RTL of 651b6ec; its CTS row is the flow's own report, and
-its final row the base's sign-off (SIGNOFF FAIL on ``record`` alone), and its ECO route row
+its final row the base's sign-off (SIGNOFF FAIL on ``record`` alone, and SIGNOFF PASS when run
+again after ``--record`` renewed the exceptions figures), and its ECO route row
 the markers between an ECO net and another net after the fifth and last round.

@@ -38,13 +38,18 @@ SIGNOFF_FLAGS=--release`, started at 00:28 UTC) has built the base, whose sign-o
 **SIGNOFF FAIL** on one item, `record`: 13,626 endpoints under the SDC's exceptions against
 the 13,624 of `runs/signoff.csv`, a figure compared exactly. Its other 28 checks passed
 (setup +19.7 ps, hold +11.3 ps, wire 461,395 um, power 62.75 mW, 47,699 cells). Sign-off's
-`--only exceptions --record` on that base renewed the figure (commit 4b4a792), and the base's
-`--release` sign-off was started again on release-7's unchanged databases from a clone of
+`--only exceptions --record` on that base renewed the figure (commit 4b4a792), and
+`signoff run signoff/dgu.toml --release` again on release-7's unchanged databases, from a
+clone of 4b4a792, ended with **SIGNOFF PASS** (29 checks, 51 min). That verdict is on a clean
+build of 21d98a9, whose build inputs 4b4a792 keeps, and not on one make from a clean clone of
 4b4a792. The I/O ECO
 then failed: after its fifth route round one M2 short of an ECO net against a held net
 remained, which moved between two held neighbours so that the round rule did not free either
 ([release-7](runs/release-7.rst)). The make stopped after 4 h 35 min, and the I/O ECO and
-metal-only revisions of release 1.2 were not built or signed off. Every stage took two to two
+metal-only revisions of release 1.2 were not built or signed off. Commit 93114ea routes the
+held nets of such a marker again, and a scratch sixth round with it on release-7's fifth
+round left no marker between an ECO net and another net; it has not yet run in a build from
+round 1. Every stage took two to two
 and a half times its release-6 time on this machine (detailed routing 120 minutes against
 48). **Release 1.2 is not signed off.** The RTL, bench and documents of release 1.2 are in place from 21d98a9.
 `.ci/run` with an empty HOME in a clean clone of 21d98a9 passed (7 passed, 0 failed, about 24
@@ -110,13 +115,13 @@ cells).
 
 ## Open items
 
-- Release 1.2 is not signed off (Status above). The base's `record` item failed on the
-  exceptions figures, which `--record` has renewed, and the repeated sign-off had not ended
-  when this was written; the source of the two further excepted endpoints has not been
-  traced. The I/O ECO's route left one short on an ECO net after five rounds, so
-  neither ECO revision of release 1.2 was built; `flow/eco_route.tcl` needs to route again
-  the held nets of a marker that stays on an ECO net, and their exceptions figures may then
-  need renewing as the base's did.
+- Release 1.2 is not signed off (Status above). Its base passes sign-off with the release
+  bars on release-7's databases after the exceptions record was renewed, but no single make
+  from a clean clone has yet passed all three configurations. The source of the two further
+  excepted endpoints has not been traced. The I/O ECO's route left one short on an ECO net
+  after five rounds, so neither ECO revision of release 1.2 was built; the round rule of
+  93114ea cleared it in a scratch round only, and the ECO revisions' exceptions figures may
+  need renewing as the base's did. The next release run is the next work.
 - The floorplan is sized from each synthesis, so release 1.2's die is 133.056 um wide, 0.108
   um narrower than release 1.1's, with the core 130.896 um wide. `doc/integration.rst` still
   gives release 1.1's outline and east-edge positions, and has not been rewritten for 1.2.
