@@ -24,37 +24,37 @@ buildable from that commit.
 SIGNOFF_FLAGS=--release` from a clean clone of that commit (run release-6) rebuilt its
 three configurations and ended with SIGNOFF PASS for each ([release-6](runs/release-6.rst)).
 All three configurations of release 1.1 are **signed off**, and it stays buildable from that
-commit. The table below is of release 1.1.
+commit.
 
 **Release 1.2** mends three RTL defects that all three configurations of release 1.1 carry
 (commit 651b6ec, [mend-1](runs/mend-1.rst)): the value port kept a stalled beat's data one
-cycle after a core reset cleared `val_valid`; at six and seven lanes a beat could leave 14
-cycles after its bitmap beat; and WIDTH_ERROR was lost when the next descriptor was already
+cycle after a core reset cleared `val_valid`, a beat could leave 14 cycles after its bitmap
+beat at six and seven lanes, and WIDTH_ERROR was lost when the next descriptor was already
 taken. Each defect has a test in the bench (commit 26eeb8d), and `make bench-lanes` runs the
-bench at six and seven lanes. WIDTH_ERROR is now a sticky bit that the host clears by writing
-1 (*Biak-DGU interface*, STATUS). The release needs a new layout of all three configurations.
-Its release run (release-7, a clean clone of 21d98a9, `make -k -j3 signoff
-SIGNOFF_FLAGS=--release`, started at 00:28 UTC) has built the base, whose sign-off ended
-**SIGNOFF FAIL** on one item, `record`: 13,626 endpoints under the SDC's exceptions against
-the 13,624 of `runs/signoff.csv`, a figure compared exactly. Its other 28 checks passed
-(setup +19.7 ps, hold +11.3 ps, wire 461,395 um, power 62.75 mW, 47,699 cells). Sign-off's
-`--only exceptions --record` on that base renewed the figure (commit 4b4a792), and
-`signoff run signoff/dgu.toml --release` again on release-7's unchanged databases, from a
-clone of 4b4a792, ended with **SIGNOFF PASS** (29 checks, 51 min). That verdict is on a clean
-build of 21d98a9, whose build inputs 4b4a792 keeps, and not on one make from a clean clone of
-4b4a792. The I/O ECO
-then failed: after its fifth route round one M2 short of an ECO net against a held net
-remained, which moved between two held neighbours so that the round rule did not free either
-([release-7](runs/release-7.rst)). The make stopped after 4 h 35 min, and the I/O ECO and
-metal-only revisions of release 1.2 were not built or signed off. Commit 93114ea routes the
-held nets of such a marker again, and a scratch sixth round with it on release-7's fifth
-round left no marker between an ECO net and another net; it has not yet run in a build from
-round 1. Every stage took two to two
-and a half times its release-6 time on this machine (detailed routing 120 minutes against
-48). **Release 1.2 is not signed off.** The RTL, bench and documents of release 1.2 are in place from 21d98a9.
-`.ci/run` with an empty HOME in a clean clone of 21d98a9 passed (7 passed, 0 failed, about 24
-min beside the release build). Release 1.2 needs no script or patch of release 1.1 to be set
-aside: the I/O ECO and the metal-only change are applied to the new base by the same scripts.
+bench at six and seven lanes. WIDTH_ERROR is now a sticky bit that the host clears by
+writing 1 (*Biak-DGU interface*, STATUS). The RTL, bench and documents of release 1.2 are in
+place from 21d98a9, and `.ci/run` with an empty HOME in a clean clone of 21d98a9 passed (7
+passed, 0 failed, about 24 min beside the release build). **Release 1.2 is not signed off.**
+
+Its release run, release-7 (a clean clone of 21d98a9, `make -k -j3 signoff
+SIGNOFF_FLAGS=--release`), stopped after 4 h 35 min ([release-7](runs/release-7.rst)).
+Every stage took two to two and a half times its release-6 time on this machine (detailed
+routing 120 minutes against 48).
+
+| Configuration | release-7 | Afterwards, on release-7's databases |
+|---|---|---|
+| `dgu` | SIGNOFF FAIL on `record` alone: 13,626 endpoints under the SDC's exceptions against 13,624 recorded (compared exactly); the other 28 checks passed | `--only exceptions --record` renewed the figure (commit 4b4a792); `signoff run signoff/dgu.toml --release` from a clone of 4b4a792: **SIGNOFF PASS**, 29 checks |
+| `dgu_eco` | not built: after five route rounds one M2 short of an ECO net against a held net remained, moving between two held neighbours, so that the round rule freed neither | commit 93114ea routes such neighbours again; a scratch sixth round with it left no marker between an ECO net and another net |
+| `dgu_meco` | not built | not built |
+
+The base's verdict is on a clean build of 21d98a9, whose build inputs 4b4a792 keeps, and not
+on one make from a clean clone of 4b4a792. The base's figures: setup +19.7 ps, hold +11.3 ps,
+wire 461,395 um, power 62.75 mW, 47,699 synthesized cells, core 130.896 x 195.48 um. Release
+1.2 sets aside no script or patch of release 1.1, since the I/O ECO and the metal-only change
+are applied to the new base by the same scripts. The next work is a release run of 93114ea or
+later.
+
+The table and figures below are of release 1.1.
 
 | Configuration | Database | RETRIES | Budgets of `sel_`, `dict_`, `val_` | `signoff run --release` |
 |---|---|---|---|---|
