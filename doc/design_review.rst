@@ -165,7 +165,7 @@ The plan for spare cells and the metal-only change of RETRIES was read in the sa
      - high
      - ``make -j3 signoff`` builds the three configurations, each sign-off starts as soon as its database and checks are done, the metal-only nets route in one round, and each stage records its time.
      - the release run's record of stage times
-     - release-6 (clean clone of 34bae49, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``) built the three configurations with the base's via stubs, their views and checks and the three sign-off runs, all three SIGNOFF PASS, in 2 h 24 min on the 15-core machine, with each stage's time in its record; the metal-only nets still route in two rounds (meco-5; three ways to reach one, tried and dropped, are in the README). Before: release-5 (clean clone of 7772de9, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``) built the three configurations, their views and checks and the three sign-off runs in 2 h 48 min on the 15-core machine, with each stage's time in its record; the metal-only nets still route in two rounds: the router keeps no corner spacing to held wiring, the first round's check finds one marker, and the second routes all changed nets again with that place blocked (meco-4). Before: release-4 (clean clone of 621c8ce) built the three configurations, their views and checks and the three sign-off runs in 2 h 53 min on the 15-core machine, with each stage's time in its record; release-3 took 2 h 30 min. The metal-only nets routed in two rounds, not one: the first left five corner-spacing markers that the router did not report. Release-2 ran on a machine where the same stages took about twice as long, and reached only the ECO's fifth route round in 4 h 19 min
+     - release-7 (clean clone of 21d98a9, release 1.2) ran each stage at two to two and a half times its release-6 time on this machine (detailed routing 120 min against 48) and stopped after 4 h 35 min when the I/O ECO's route left one marker after five rounds, so its whole time is not known. Before: release-6 (clean clone of 34bae49, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``) built the three configurations with the base's via stubs, their views and checks and the three sign-off runs, all three SIGNOFF PASS, in 2 h 24 min on the 15-core machine, with each stage's time in its record; the metal-only nets still route in two rounds (meco-5; three ways to reach one, tried and dropped, are in the README). Before: release-5 (clean clone of 7772de9, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``) built the three configurations, their views and checks and the three sign-off runs in 2 h 48 min on the 15-core machine, with each stage's time in its record; the metal-only nets still route in two rounds: the router keeps no corner spacing to held wiring, the first round's check finds one marker, and the second routes all changed nets again with that place blocked (meco-4). Before: release-4 (clean clone of 621c8ce) built the three configurations, their views and checks and the three sign-off runs in 2 h 53 min on the 15-core machine, with each stage's time in its record; release-3 took 2 h 30 min. The metal-only nets routed in two rounds, not one: the first left five corner-spacing markers that the router did not report. Release-2 ran on a machine where the same stages took about twice as long, and reached only the ECO's fifth route round in 4 h 19 min
    * - MR-2
      - A patch built from whole register cones asks for a new 32-bit incrementer of some 45 cells for the RETRIES counter, since gate names never match between the two netlists. The two to four spare groups near the counter can't supply it on M2 to M5.
      - high
