@@ -110,8 +110,19 @@ its check gave::
 
     round 6: 599 markers in the checked area, 0 between an ECO net and another net, 16 on one ECO net alone
 
-No fill, final stage or sign-off ran on that scratch database, and the rule has not run from
-round 1 in a build. A new release run is the next work.
+The rule has not run from round 1 in a build. The scratch database was then taken through
+``flow/eco_fill.tcl``, ``flow/eco_final.tcl`` and the GDS by hand (``build/dgu-eco`` of the
+release build now holds it, and the failed release-7 state is kept as ``dgu-eco.release-7``),
+and ``signoff run signoff/dgu_eco.toml -j 6 --release`` ran on it. Its ``electrical`` check
+failed on slew at SS in both modes::
+
+    fail slew/func/SS: 2 pins over; worst _83500_/B 0.3527 ns (at most 0.32), _83492_/B 0.338 ns (at most 0.32)
+
+Both pins are on ECO nets (``net6376``, ``net6380``) driven by the input port buffers
+``input6377`` and ``input6381`` (``BUFx2``), each with two loads, so two moved port nets are
+too long for their buffers at SS, as one was in release-3 before ``flow/eco.tcl`` gained its
+repair margin. The I/O ECO therefore needs a further repair of those nets as well as the new
+round rule. A new release run is the next work.
 
 Repeated base sign-off
 ----------------------
