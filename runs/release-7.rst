@@ -121,8 +121,15 @@ failed on slew at SS in both modes::
 Both pins are on ECO nets (``net6376``, ``net6380``) driven by the input port buffers
 ``input6377`` and ``input6381`` (``BUFx2``), each with two loads, so two moved port nets are
 too long for their buffers at SS, as one was in release-3 before ``flow/eco.tcl`` gained its
-repair margin. The I/O ECO therefore needs a further repair of those nets as well as the new
-round rule. A new release run is the next work.
+repair margin. Its ``routing`` check failed as well::
+
+    fail top_layer: 1 nets above M7: net8261 on M8 at 22.800 110.596 um
+
+``net8261`` is a held net that stood in the markers of rounds 1 to 3 beside ECO nets and was
+routed again in the later rounds. ``flow/route.tcl`` bounds the base's signals to M2 to M7 with
+``set_routing_layers``, but ``flow/eco_route.tcl`` calls ``detailed_route`` with no layer bound.
+The I/O ECO therefore needs that bound and a further repair of the two port nets as well as the
+new round rule. A new release run is the next work.
 
 Repeated base sign-off
 ----------------------

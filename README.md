@@ -44,15 +44,15 @@ routing 120 minutes against 48).
 | Configuration | release-7 | Afterwards, on release-7's databases |
 |---|---|---|
 | `dgu` | SIGNOFF FAIL on `record` alone: 13,626 endpoints under the SDC's exceptions against 13,624 recorded (compared exactly); the other 28 checks passed | `--only exceptions --record` renewed the figure (commit 4b4a792); `signoff run signoff/dgu.toml --release` from a clone of 4b4a792: **SIGNOFF PASS**, 29 checks |
-| `dgu_eco` | not built: after five route rounds one M2 short of an ECO net against a held net remained, moving between two held neighbours, so that the round rule freed neither | commit 93114ea routes such neighbours again; a scratch sixth round with it left no marker between an ECO net and another net, but sign-off of that scratch database failed `electrical` on two moved port nets over the 320 ps slew limit at SS (353 and 338 ps) |
+| `dgu_eco` | not built: after five route rounds one M2 short of an ECO net against a held net remained, moving between two held neighbours, so that the round rule freed neither | commit 93114ea routes such neighbours again; a scratch sixth round with it left no marker between an ECO net and another net, but sign-off of that scratch database failed `electrical` on two moved port nets over the 320 ps slew limit at SS (353 and 338 ps) and `routing` on one net that a later round routed on M8, since the ECO's detailed route sets no layer bound |
 | `dgu_meco` | not built | not built |
 
 The base's verdict is on a clean build of 21d98a9, whose build inputs 4b4a792 keeps, and not
 on one make from a clean clone of 4b4a792. The base's figures: setup +19.7 ps, hold +11.3 ps,
 wire 461,395 um, power 62.75 mW, 47,699 synthesized cells, core 130.896 x 195.48 um. Release
 1.2 sets aside no script or patch of release 1.1, since the I/O ECO and the metal-only change
-are applied to the new base by the same scripts. The next work is a repair of those two port nets in the I/O ECO
-and a release run.
+are applied to the new base by the same scripts. The next work is the ECO route's layer bound, a repair of those two port
+nets and a release run.
 
 The table and figures below are of release 1.1.
 
