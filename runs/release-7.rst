@@ -125,8 +125,8 @@ repair margin. Its ``routing`` check failed as well::
 
     fail top_layer: 1 nets above M7: net8261 on M8 at 22.800 110.596 um
 
-``net8261`` is a held net that stood in the markers of rounds 1 to 3 beside ECO nets and was
-routed again in the later rounds. ``flow/route.tcl`` bounds the base's signals to M2 to M7 with
+``net8261`` is an ECO net that stood in the markers of rounds 1 to 3 and was routed again in
+rounds 2 to 4. ``flow/route.tcl`` bounds the base's signals to M2 to M7 with
 ``set_routing_layers``, but ``flow/eco_route.tcl`` calls ``detailed_route`` with no layer bound.
 The I/O ECO therefore needs that bound and a further repair of the two port nets as well as the
 new round rule. A new release run is the next work.
