@@ -128,8 +128,12 @@ repair margin. Its ``routing`` check failed as well::
 ``net8261`` is an ECO net that stood in the markers of rounds 1 to 3 and was routed again in
 rounds 2 to 4. ``flow/route.tcl`` bounds the base's signals to M2 to M7 with
 ``set_routing_layers``, but ``flow/eco_route.tcl`` calls ``detailed_route`` with no layer bound.
-The I/O ECO therefore needs that bound and a further repair of the two port nets as well as the
-new round rule. A new release run is the next work.
+The run ended **SIGNOFF FAIL dgu_eco**: 27 passed; failed: routing, electrical, record
+(``excepted_endpoints`` 13,626 against 13,624 as in the base, and ``eco_changed_pct`` 0.592
+against 0.565 recorded). Its setup slack was +19.9 ps, hold +11.8 ps, wire 469,940 um and
+power 62.81 mW. The I/O ECO therefore needs the layer bound, a further repair of the two port
+nets and renewed record figures, as well as the new round rule. A new release run is the next
+work.
 
 Repeated base sign-off
 ----------------------

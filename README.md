@@ -44,7 +44,7 @@ routing 120 minutes against 48).
 | Configuration | release-7 | Afterwards, on release-7's databases |
 |---|---|---|
 | `dgu` | SIGNOFF FAIL on `record` alone: 13,626 endpoints under the SDC's exceptions against 13,624 recorded (compared exactly); the other 28 checks passed | `--only exceptions --record` renewed the figure (commit 4b4a792); `signoff run signoff/dgu.toml --release` from a clone of 4b4a792: **SIGNOFF PASS**, 29 checks |
-| `dgu_eco` | not built: after five route rounds one M2 short of an ECO net against a held net remained, moving between two held neighbours, so that the round rule freed neither | commit 93114ea routes such neighbours again; a scratch sixth round with it left no marker between an ECO net and another net, but sign-off of that scratch database failed `electrical` on two moved port nets over the 320 ps slew limit at SS (353 and 338 ps) and `routing` on one ECO net that a later round routed on M8, since the ECO's detailed route sets no layer bound |
+| `dgu_eco` | not built: after five route rounds one M2 short of an ECO net against a held net remained, moving between two held neighbours, so that the round rule freed neither | commit 93114ea routes such neighbours again; a scratch sixth round with it left no marker between an ECO net and another net, but sign-off of that scratch database failed `electrical` on two moved port nets over the 320 ps slew limit at SS (353 and 338 ps) and `routing` on one ECO net that a later round routed on M8, since the ECO's detailed route sets no layer bound (SIGNOFF FAIL, with `record` on the exceptions figure and the changed share 0.592% against 0.565%) |
 | `dgu_meco` | not built | not built |
 
 The base's verdict is on a clean build of 21d98a9, whose build inputs 4b4a792 keeps, and not
