@@ -93,11 +93,12 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 estimate_parasitics -placement
-# The repair works to 10% below the slew and capacitance limits, as the base's repairs at
-# placement and global route do: without the margin, the net from the input buffer of a moved
-# dictionary port to its load in the north half met 320 ps here and reached 324.7 ps once
-# routed (release-3).
-repair_design -slew_margin 10 -cap_margin 10
+# The repair works to 30% below the slew limit and 10% below the capacitance limit. The
+# estimate from placement runs short of the routed slew on these nets, which cross the core
+# from the south edge on M3 to M5: the nets from the input buffers of two moved dictionary
+# ports to their loads in the north half were estimated at 272.7 and 270.8 ps and reached
+# 352.7 and 338.0 ps once routed, 1.29 times the estimate (release-7, with a margin of 10%).
+repair_design -slew_margin 30 -cap_margin 10
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }

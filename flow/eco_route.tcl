@@ -266,6 +266,9 @@ if {$round > 1} {
 }
 
 # detailed route of the ECO nets
+# The design is read from DEF, which carries no layer range, so the base's range is set again:
+# without it the router took M8 for an ECO net (release-7).
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $eco_dir/reports/eco_drc_$round.rpt -verbose 1
 
 # held routing back, obstructions off
