@@ -172,7 +172,7 @@ Latency is defined for each output beat.
 It runs from the clock edge that accepts (``sel_valid`` and ``sel_ready`` high) the bitmap beat that supplies the beat's last value to the first clock edge after which ``val_valid`` presents the beat.
 For the ``val_last`` beat the bitmap beat counted is the chunk's final bitmap beat.
 It is measured with no bank conflict, with ``val_ready`` held high and with column words waiting, and it must not exceed 13 cycles.
-The bound holds for bitmap beats accepted once the core has taken the chunk's descriptor, and a beat accepted earlier also waits for the take.
+The bound holds for bitmap beats accepted once the chunk's descriptor has reached the core, at the fourth ``clk`` edge after the ``reg_clk`` edge that follows the START's acknowledge, and a beat accepted earlier also waits for the descriptor.
 The beat of a zero-row chunk has no bitmap beat to count from and no stated bound.
 
 Throughput
@@ -237,7 +237,7 @@ Register map
      - [2:0] mirror 0 bank, [3] mirror 0 enable, [6:4] mirror 1 bank, [7] mirror 1 enable, [31:8] read 0
    * - 0x03
      - STATUS
-     - read, write 1 to clear [10:8]
+     - read, write 1 to clear [3] and [10:8]
      - see below
      - status bits, below
    * - 0x08
