@@ -3,13 +3,20 @@ Biak-DGU integration
 ====================
 
 Biak-DGU is delivered as the hardened block ``dgu``, flat in ASAP7 with ten ``fakeram_256x64``
-SRAMs inside it, and the accelerator places 16 copies. Release 1.1 comes in three revisions
+SRAMs inside it, and the accelerator places 16 copies. Release 1.2 comes in three revisions
 with the same cells, clock tree, macro placement and outline. The base revision has the
 dictionary load port on the north edge. The I/O ECO revision moves that port to the south edge
 and tightens the bitmap and value budgets. It is built by scripts on the routed base and
 signed off with its own configuration. The metal-only revision changes the RETRIES counter of
 the I/O ECO revision in the wiring of V1 to M5 alone, and has the I/O ECO revision's pins and
-budgets. Release 1.0 (commit 3abc4cb) holds the first two revisions without spare cells.
+budgets. In release 1.2 the I/O ECO and metal-only revisions are made on the new base in the
+same way as in release 1.1.
+
+Release 1.2 mends three RTL defects of release 1.1 (commit 34bae49). The floorplan is sized
+from the cell area of each synthesis, so the outline of release 1.2 is 0.108 µm narrower than
+that of release 1.1, and the pins of the east edge and most pins of the north and south edges
+have moved (see Pin map). Release 1.0 (commit 3abc4cb) holds the first two revisions without
+spare cells.
 
 The ports, registers and outcomes are specified in *Biak-DGU interface*, and the design
 behind them in *Biak-DGU specification*.
@@ -65,32 +72,36 @@ session with both corners loaded gives the fast model the slow clock-to-output d
 model is the output of ``write_timing_model`` and is the same as in release 1.0. That command
 takes every clock-to-output table from the late analysis, in which an output is reached by its
 slowest path on the latest clock, so the late model alone is optimistic for hold at the outputs
-(by up to 19.9 ps at SS and 11.9 ps at FF on the base) and must not be used for hold. The early
-model is a copy of the late one in which each clock-to-output table is moved by the early minus
-the late arrival at its port, found in the same session. The largest move is at ``dict_ready``,
-by −20.9 ps at SS and −13.0 ps at FF on the base, and by −19.8 ps and −11.5 ps on the ECO
-revision. The move is the same at every load of a table, so the load dependence of the early
+and must not be used for hold. Offered as the early model to the view check on the base of
+release-7, it gave up to 20.6 ps more hold slack than the netlist at SS and 10.3 ps more at FF.
+The early model is a copy of the late one in which each clock-to-output table is moved by the
+early minus the late arrival at its port, found in the same session. On the base of release-7
+the largest move is at ``scan_out[1]``, by −21.3 ps at SS and −11.0 ps at FF in both modes. On
+the ECO revision of release 1.0 it was at ``dict_ready``, by −19.8 ps and −11.5 ps (run
+views-hold). The move is the same at every load of a table, so the load dependence of the early
 tables is that of the late analysis. Every other arc is the same in both models, and the hold
 and minimum clock-tree arcs already come from the early analysis.
 
 The models carry no OCV, and the chip must apply its own derates to them. Drivers and loads are
 left out while the models are written, because the tool would count them into their arcs. The
 clock-tree, setup and hold arcs are scalars, so each input is characterized at the transition
-that the SDC's ``BUFx4_ASAP7_75t_L`` driver produces at that port:
+that the SDC's ``BUFx4_ASAP7_75t_L`` driver produces at that port. The views of release-7
+were characterized at these clock transitions:
 
 =========== =================== ===================
 Clock pin   SS, rise and fall   FF, rise and fall
 =========== =================== ===================
-``clk``     58.4 and 48.4 ps    27.0 and 24.3 ps
-``reg_clk`` 27.3 and 24.9 ps    14.3 and 13.8 ps
+``clk``     55.3 and 46.1 ps    26.8 and 24.4 ps
+``reg_clk`` 25.9 and 23.8 ps    13.5 and 13.0 ps
 =========== =================== ===================
 
-A chip clock with another transition at these pins moves the clock-tree arcs, by 11 to 15 ps
-at SS between an ideal edge and the values above. A cell that drives a clock pin sees the port
-wire of the model as one lumped load (15.5 fF at ``clk``), although the clock-tree arcs already
-contain that wire. With the SDC's driver, the clock of the model therefore arrives later than
-on the netlist with its SPEF, by about 8 ps at SS and 6 ps at FF at ``clk``, and by about 3 ps
-and 2 ps at ``reg_clk``.
+A chip clock with another transition at these pins moves the clock-tree arcs. On the base of
+release 1.0 they moved by 11 to 15 ps at SS between an ideal edge and the transitions of its
+driver. A cell that drives a clock pin sees the port wire of the model as one lumped load
+(14.6 fF at ``clk`` in the SS model of release-7), although the clock-tree arcs already contain
+that wire. With the SDC's driver, the clock of the model therefore arrives later than on the
+netlist with its SPEF. On the base of release 1.0 the difference was about 8 ps at SS and 6 ps
+at FF at ``clk``, and about 3 ps and 2 ps at ``reg_clk``.
 
 View check
 ----------
@@ -116,19 +127,19 @@ arcs. ``make check-views-bad`` deletes the input delay of ``sel_valid`` from
 as the early one and must see the check fail on output hold, at ``dict_ready`` among other
 outputs.
 
-The last check gave the following ranges of the difference in the functional mode, in ps, and
-the shift mode gave the same ranges within 0.01 ps. The base was checked on the database of
-signoff-4 and the ECO revision on that of eco-6, which are the databases of release 1.0 (run
-views-hold).
+The last checks gave the following ranges of the difference in the functional mode, in ps, and
+the shift mode gave the same ranges within 0.01 ps. The base was checked on the views of
+release-7. The ECO revision of release 1.2 has no views yet, so its rows are those of the
+database of eco-6 in release 1.0 (run views-hold).
 
-======== ====== ============= ============== ============== ============
-Revision Corner Input setup   Input hold     Output setup   Output hold
-======== ====== ============= ============== ============== ============
-base     SS     0.00 to 0.50  −0.85 to −0.27 −1.12 to −0.16 0.15 to 1.04
-base     FF     −0.04 to 0.41 −0.57 to −0.05 −0.98 to −0.15 0.14 to 1.05
-ECO      SS     0.01 to 0.61  −1.00 to −0.23 −1.12 to −0.16 0.14 to 1.03
-ECO      FF     0.01 to 0.62  −0.72 to −0.11 −0.98 to −0.15 0.14 to 1.05
-======== ====== ============= ============== ============== ============
+================ ====== ============= ============== ============== ============
+Revision         Corner Input setup   Input hold     Output setup   Output hold
+================ ====== ============= ============== ============== ============
+base, release-7  SS     0.01 to 0.52  −0.88 to −0.27 −1.02 to −0.17 0.16 to 1.00
+base, release-7  FF     0.01 to 0.41  −0.64 to −0.10 −0.92 to −0.16 0.16 to 0.97
+ECO, release 1.0 SS     0.01 to 0.61  −1.00 to −0.23 −1.12 to −0.16 0.14 to 1.03
+ECO, release 1.0 FF     0.01 to 0.62  −0.72 to −0.11 −0.98 to −0.15 0.14 to 1.05
+================ ====== ============= ============== ============== ============
 
 Output hold is slightly pessimistic on the early model at every output. In release 1.0, with
 the drivers kept on the clock ports, the base at SS gave differences of up to 8.6 ps for setup
@@ -137,9 +148,11 @@ and input hold, and down to −28.5 ps for output hold on the late model.
 Outline and layers
 ==================
 
-The die is 133.164 µm wide and 199.800 µm tall, and the core is inset by 1.08 µm at the west
-and east edges and by 2.16 µm at the north and south edges (signoff-4). Positions in this note
-are in µm from the lower-left corner of the die, as in the final DEF.
+The die is 133.056 µm wide and 199.800 µm tall, and the core is inset by 1.08 µm at the west
+and east edges and by 2.16 µm at the north and south edges, which leaves a core of
+130.896 µm by 195.480 µm (release-7). The die of release 1.1 was 133.164 µm wide with the same
+insets. Positions in this note are in µm from the lower-left corner of the die, as in the final
+DEF.
 
 ===== ======================================= ===============================
 Layer Use in the block                        Pins
@@ -155,7 +168,7 @@ M8    supply mesh                             none
 M9    supply mesh                             ``VDD``, ``VSS``
 ===== ======================================= ===============================
 
-Signal wires are routed on M2 to M7 only (signoff-4). The abstract covers each of M1 to M9
+Signal wires are routed on M2 to M7 only (release-7). The abstract covers each of M1 to M9
 with one obstruction over the whole block (``write_abstract_lef -bloat_occupied_layers``), and
 no layer is left for chip routing across the block. Signals reach the block at its edge pins,
 and the supply reaches the M9 straps from above.
@@ -164,13 +177,16 @@ Pin map
 =======
 
 Pins are placed by ``flow/pins.tcl`` in bit order, bit 0 first. The positions below are read
-from the final DEF of the base (``build/dgu/6_final.def``). Each pin is a rectangle 0.4 µm deep
-from the die edge and as wide as the default wire width of its layer (0.024 µm on M4 and M5, 0.032 µm
-on M6 and M7). A position is that of the pin centre along its edge.
+from the final DEF of the base of release-7 (``build/dgu/6_final.def``). Each pin is a
+rectangle 0.4 µm deep from the die edge and as wide as the default wire width of its layer
+(0.024 µm on M4 and M5, 0.032 µm on M6 and M7). A position is that of the pin centre along
+its edge.
 
 The pins of one stretch are spread evenly over it, alternate between the two layers of the
 edge, and are snapped to tracks of their layer. Neighbouring pins are one step apart and pins
 on the same layer two steps apart. The snapping moves the step around its mean, as listed.
+The north and south stretches are laid out from the core's width and midpoint, so they follow
+the outline from one release to the next.
 
 ======================= ===== ======== ================= =========== =============== ===============
 Stretch                 Pins  Layers   Span              Mean step   Step range      Closest, same
@@ -178,14 +194,21 @@ Stretch                 Pins  Layers   Span              Mean step   Step range 
 ======================= ===== ======== ================= =========== =============== ===============
 west                    280   M4, M6   46.16 to 153.64   0.384       0.340 to 0.428  0.704
 east                    519   M4, M6   46.16 to 153.64   0.207       0.156 to 0.260  0.384
-north, west half (base) 77    M5, M7   3.08 to 64.58     0.799       0.756 to 0.844  1.536
-north, east half        75    M5, M7   68.58 to 130.08   0.820       0.772 to 0.868  1.600
-south, east half        36    M5, M7   68.58 to 130.08   1.708       1.660 to 1.756  3.392
-south, west half (ECO)  77    M5, M7   3.08 to 64.58     0.799       0.756 to 0.844  1.536
+north, west half (base) 77    M5, M7   3.08 to 64.53     0.798       0.748 to 0.852  1.536
+north, east half        75    M5, M7   68.53 to 129.98   0.819       0.772 to 0.868  1.600
+south, east half        36    M5, M7   68.53 to 129.98   1.707       1.660 to 1.748  3.392
+south, west half (ECO)  77    M5, M7   3.08 to 64.53     0.798       0.748 to 0.852  1.536
 ======================= ===== ======== ================= =========== =============== ===============
 
 West and east pins lie in the band between the two macro rows. The west half of the south edge
 is kept free in the base and takes the ``dict_`` pins in the ECO revision.
+
+Against release 1.1, the west pins are where they were. Every east pin has moved 0.108 µm west
+with the die edge and keeps its y position. On the north and south edges, 146 of the 188 pins
+have moved west along the edge by 0.048 µm to 0.144 µm, without a change of layer or order.
+Of the 42 that kept their place, 40 are ``dict_`` pins and the others are ``rst_n`` and
+``reg_addr[3]``. A chip floorplan made for release 1.1 must take the pin positions again from
+the abstract or the DEF.
 
 Base revision
 -------------
@@ -204,7 +227,7 @@ Ports                          Pins  Layer                     y
 ``col_ready``                  1     M6                        153.424
 ============================== ===== ========================= ===================
 
-East edge, pin centres at x = 132.964, from south to north:
+East edge, pin centres at x = 132.856, from south to north:
 
 ============================== ===== ========================= ===================
 Ports                          Pins  Layer                     y
@@ -223,16 +246,16 @@ Ports                          Pins  Layer                     x
 ============================== ===== ========================= ===================
 ``dict_valid``                 1     M5                        3.468
 ``dict_code[0]`` to ``[10]``   11    M7 even bits, M5 odd      4.304 to 12.240
-``dict_value[0]`` to ``[63]``  64    M5 even bits, M7 odd      13.068 to 63.376
-``dict_ready``                 1     M5                        64.188
-``reg_clk``                    1     M5                        68.988
-``reg_rst_n``                  1     M7                        69.840
-``reg_req``                    1     M5                        70.620
-``reg_write``                  1     M7                        71.440
-``reg_addr[0]`` to ``[5]``     6     M5 even bits, M7 odd      72.252 to 76.368
-``reg_wdata[0]`` to ``[31]``   32    M5 even bits, M7 odd      77.196 to 102.608
-``reg_ack``                    1     M5                        103.452
-``reg_rdata[0]`` to ``[31]``   32    M7 even bits, M5 odd      104.272 to 129.660
+``dict_value[0]`` to ``[63]``  64    M5 even bits, M7 odd      13.068 to 63.312
+``dict_ready``                 1     M5                        64.140
+``reg_clk``                    1     M5                        68.940
+``reg_rst_n``                  1     M7                        69.776
+``reg_req``                    1     M5                        70.572
+``reg_write``                  1     M7                        71.376
+``reg_addr[0]`` to ``[5]``     6     M5 even bits, M7 odd      72.204 to 76.304
+``reg_wdata[0]`` to ``[31]``   32    M5 even bits, M7 odd      77.148 to 102.544
+``reg_ack``                    1     M5                        103.356
+``reg_rdata[0]`` to ``[31]``   32    M7 even bits, M5 odd      104.144 to 129.564
 ============================== ===== ========================= ===================
 
 South edge, pin centres at y = 0.2, from west to east:
@@ -240,12 +263,12 @@ South edge, pin centres at y = 0.2, from west to east:
 ============================== ===== ========================= ===================
 Ports                          Pins  Layer                     x
 ============================== ===== ========================= ===================
-``clk``                        1     M5                        69.420
+``clk``                        1     M5                        69.372
 ``rst_n``                      1     M7                        71.120
-``scan_en``                    1     M5                        72.876
-``scan_mode``                  1     M7                        74.576
-``scan_in[0]`` to ``[15]``     16    M5 even bits, M7 odd      76.284 to 101.904
-``scan_out[0]`` to ``[15]``    16    M5 even bits, M7 odd      103.596 to 129.232
+``scan_en``                    1     M5                        72.780
+``scan_mode``                  1     M7                        74.512
+``scan_in[0]`` to ``[15]``     16    M5 even bits, M7 odd      76.188 to 101.840
+``scan_out[0]`` to ``[15]``    16    M5 even bits, M7 odd      103.500 to 129.104
 ============================== ===== ========================= ===================
 
 ECO revision
@@ -253,8 +276,10 @@ ECO revision
 
 ``flow/eco.tcl`` moves each ``dict_`` pin to the south edge with the x position, layer and size
 that it had on the north edge. The bit order, layers and step are therefore those of the base,
-and only the pin centre moves from y = 199.6 to y = 0.2. No other pin moves, which the sign-off
-run of the ECO checks against the base (the frozen ports, signoff-eco-3).
+and only the pin centre moves from y = 199.6 to y = 0.2. No other pin moves, which the ECO's
+sign-off configuration checks against the base (the frozen ports). In release 1.2 the final
+DEF of the ECO revision (dev-8) differs from that of the base only in the 77 ``dict_`` pins, and
+its supply pins are those of the base.
 
 South edge of the ECO revision, pin centres at y = 0.2, from west to east:
 
@@ -263,9 +288,9 @@ Ports                          Pins  Layer                     x
 ============================== ===== ========================= ===================
 ``dict_valid``                 1     M5                        3.468
 ``dict_code[0]`` to ``[10]``   11    M7 even bits, M5 odd      4.304 to 12.240
-``dict_value[0]`` to ``[63]``  64    M5 even bits, M7 odd      13.068 to 63.376
-``dict_ready``                 1     M5                        64.188
-``clk`` to ``scan_out[15]``    36    as in the base            69.420 to 129.232
+``dict_value[0]`` to ``[63]``  64    M5 even bits, M7 odd      13.068 to 63.312
+``dict_ready``                 1     M5                        64.140
+``clk`` to ``scan_out[15]``    36    as in the base            69.372 to 129.104
 ============================== ===== ========================= ===================
 
 The west half of the north edge is empty in the ECO revision, and the register port keeps its
@@ -328,17 +353,20 @@ the block and has no hold check.
 Budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 The SDC gives each port delay against the clock pin of the register whose arrival is nearest
 that mean at every corner (``at_mean_arrival``, from ``/opt/signoff/sdc.tcl`` of the sign-off
-command). The registers on port paths arrive within 30.8 ps of the mean in signoff-4, against a
-limit of 50 ps. The hand-off SDCs hold this reference as numbers, as described under Views.
+command). The registers on port paths arrive within 30.2 ps of the mean in the functional mode
+in release-7, against a limit of 50 ps. The hand-off SDCs hold this reference as numbers, as
+described under Views.
 
 Each input of the bitmap, column, value and register ports has a register next to its pin,
-and each output comes from a flop. The ``dict_`` registers sit in the west third of the core,
-about 100 µm from the pins in either revision, and ``val_ready`` drives the load enables of the
-output registers through a buffer tree.
+and each output comes from a flop. The ``dict_`` registers sit in the west half of the core at
+y = 147 to 155 (release-7), 45 to 53 µm below the pins of the base and about 150 µm above those
+of the ECO revision. ``val_ready`` drives the load enables of the output registers through a
+buffer tree.
 
 The base keeps setup reserve on the ports whose budgets the ECO tightens by 100 ps. On the
-signoff-4 database ``flow/report_paths.tcl`` reports +140.2 ps on the ``sel_`` inputs,
-+216.4 ps on ``sel_ready``, +158.5 ps on ``val_ready`` and +328.5 ps on the ``val_`` outputs.
+final database of release-7 the script ``flow/report_paths.tcl`` reports +131.6 ps on the
+``sel_`` inputs, +243.5 ps on ``sel_ready``, +162.4 ps on ``val_ready`` and +303.7 ps on the
+``val_`` outputs.
 
 Clocks and resets
 =================
@@ -346,8 +374,8 @@ Clocks and resets
 =========== ======================== ========== ==========
 Clock       Pin                      ``func``   ``shift``
 =========== ======================== ========== ==========
-``clk``     south, M5, x = 69.420    1.000 ns   10 ns
-``reg_clk`` north, M5, x = 68.988    10 ns      10 ns
+``clk``     south, M5, x = 69.372    1.000 ns   10 ns
+``reg_clk`` north, M5, x = 68.940    10 ns      10 ns
 =========== ======================== ========== ==========
 
 The two clocks are asynchronous in both modes, and the chip need not relate their phases. Each
@@ -397,14 +425,14 @@ The block has full scan on 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, wh
 ``scan_en`` is high. Each flop except the four of the reset synchronizers is on a chain, and no
 chain crosses between the clock domains. The lengths are those of the chain report
 (``build/dgu/4_cts_scan_chains.txt``), with the 84 spare flops counted. ``make check-scan``
-shifted all 16 chains through the netlist of the signoff-6 database and found the inversions
-listed. Each flop inverts, so a chain of odd length inverts.
+shifted all 16 chains through the netlist of release-7's base and found the inversions listed.
+Each flop inverts, so a chain of odd length inverts.
 
 ============ =========== ============================================ ====================
 Chains       Clock       Flops                                        Inverting
 ============ =========== ============================================ ====================
 0 to 14      ``clk``     422 on even chains, 421 on odd chains        odd chains
-15           ``reg_clk`` 198                                          no
+15           ``reg_clk`` 199                                          yes
 ============ =========== ============================================ ====================
 
 Shift uses the ``shift`` mode, with ``scan_mode`` at 1 and both clocks at 100 MHz. Capture is
@@ -434,9 +462,10 @@ Net     Straps x of strap centres
 
 The static drop is judged from assumed bump sites, which stand for the chip-level connection.
 Each rail has 16 µm bumps on a square grid of 50 µm pitch. The VSS grid is offset by half a
-pitch in both directions, and the two grids together are centred on the die
-(``flow/feed_points.tcl``). A bump feeds each strap of its rail that runs under its pad, which
-gives 28 feed points for each rail, listed under ``[power]`` in ``signoff/dgu.toml``.
+pitch in both directions, and ``flow/feed_points.tcl`` centres the two grids together on the
+die. A bump feeds each strap of its rail that runs under its pad, which gives 28 feed points
+for each rail, listed under ``[power]`` in ``signoff/dgu.toml``. Those feed points, and the
+sites in the table, were found on the die of release 1.1.
 
 ======= ============================= ==============================
 Net     Bump centres, x               Bump centres, y
@@ -445,17 +474,21 @@ Net     Bump centres, x               Bump centres, y
 ``VSS`` 29.082, 79.082, 129.082       37.4, 87.4, 137.4, 187.4
 ======= ============================= ==============================
 
-From these sites the static drop in run signoff-4 is 1.11% on VDD (7.8 mV) and 1.01% on VSS,
-against a limit of 2% per rail. The analysis gives each SRAM 4.88 mW, because the locked limits
-add 2 mW to the 2.88 mW that its Liberty view states. The result therefore bounds the
+On the die of release 1.2 the script places every bump 0.054 µm further west, and the VSS
+bumps then feed the strap at x = 21.08 in place of the one at x = 87.08, still 28 points for
+each rail. The figures below rest on the sites in the table.
+
+From these sites the static drop in release-7 is 0.86% on VDD (6.0 mV) and 1.01% on VSS
+(7.1 mV), against a limit of 2% per rail. The analysis gives each SRAM 4.88 mW, because the
+locked limits add 2 mW to the 2.88 mW that its Liberty view states. The result therefore bounds the
 requirement of 2 mW for each SRAM from above. The drop from the chip supply down to the bump
 sites adds to these figures, as does any chip grid between a bump and the block's straps. A
 chip whose bumps sit elsewhere over the block must feed the straps of each rail at least as
 densely.
 
-The power on the bench workload (7,276 cycles at 1.0 GHz) is 62.3 mW at the typical corner in
-run signoff-4. The ten SRAMs account for 48.8 mW of it at 4.88 mW each (sign-off report of
-signoff-4).
+The power on the bench workload (7,276 cycles at 1.0 GHz) is 62.8 mW at the typical corner in
+release-7. The ten SRAMs account for 48.8 mW of it at 4.88 mW each (sign-off report of
+release-7).
 
 Figures on the typical SRAM view
 ================================
@@ -464,7 +497,7 @@ Figures on the typical SRAM view
 corners with a derate of 10% early and late, twice that of the cells. The following figures
 rest on that view and are estimates:
 
-* setup and hold slack of paths that start or end at an SRAM, in signoff-4 and in the timing
+* setup and hold slack of paths that start or end at an SRAM, in release-7 and in the timing
   models of either revision
 * the SRAM power, and with it the power of the block and the IR drop figures above
 
