@@ -9,6 +9,8 @@ module dgu_tb;
   // only the 13-cycle limit applies.
   localparam int DENSE_LATENCY = (2 * LANES >= ROWS_PER_BEAT) ? 12 : LATENCY_LIMIT;
   localparam int REG_TIMEOUT = 400;
+  localparam int CHUNK_END_CYCLES = (LANES >= 8) ? 0 : 1;
+  localparam longint PAIR_ROWS = 4096;
 
   localparam logic [5:0] ROW_COUNT = 6'h00;
   localparam logic [5:0] START = 6'h01;
@@ -166,6 +168,9 @@ module dgu_tb;
   longint chunk_first_present[int];
   longint chunk_last_present[int];
   int chunk_worst_latency[int];
+  int chunk_full_beats[int];
+  longint chunk_first_full[int];
+  longint chunk_last_full[int];
 
   // east port
   int sink_mode = SINK_READY;
@@ -339,6 +344,14 @@ module dgu_tb;
     end
     chunk_last_present[int'(beat.chunk)] = cycle;
     present_cycles.push_back(cycle);
+    if (beat.count == BEAT_VALUES) begin
+      if (!chunk_full_beats.exists(int'(beat.chunk))) begin
+        chunk_full_beats[int'(beat.chunk)] = 0;
+        chunk_first_full[int'(beat.chunk)] = cycle;
+      end
+      chunk_full_beats[int'(beat.chunk)]++;
+      chunk_last_full[int'(beat.chunk)] = cycle;
+    end
     if (chunk_latency[int'(beat.chunk)] && $signed(beat.source_beat) >= 0) begin
       global_index = chunk_first_index[int'(beat.chunk)] + int'(beat.source_beat);
       record_latency(int'(beat.chunk), global_index,
@@ -670,22 +683,14 @@ module dgu_tb;
     return bits;
   endfunction
 
-  // a random beat with LANES or 2 x LANES survivors
-  function automatic logic [15:0] aligned_bits();
+  // a beat with the given number of survivors at random rows
+  function automatic logic [15:0] counted_bits(int survivors);
     logic [15:0] bits;
-    int target;
     int picked;
     int i;
-    target = LANES;
-    if ($urandom_range(2, 0) == 0) begin
-      if (2 * LANES == ROWS_PER_BEAT) begin
-        return 16'hFFFF;
-      end
-      target = 2 * LANES;
-    end
     bits = '0;
     picked = 0;
-    while (picked < target) begin
+    while (picked < survivors) begin
       i = $urandom_range(15, 0);
       if (!bits[i]) begin
         bits[i] = 1'b1;
@@ -693,6 +698,19 @@ module dgu_tb;
       end
     end
     return bits;
+  endfunction
+
+  // a random beat with LANES or 2 x LANES survivors
+  function automatic logic [15:0] aligned_bits();
+    int target;
+    target = LANES;
+    if ($urandom_range(2, 0) == 0) begin
+      if (2 * LANES == ROWS_PER_BEAT) begin
+        return 16'hFFFF;
+      end
+      target = 2 * LANES;
+    end
+    return counted_bits(target);
   endfunction
 
   // code of survivor number s for each pattern
@@ -932,6 +950,29 @@ module dgu_tb;
 
   // tests
 
+  // a chunk whose beats alternate between two survivor counts. The values are
+  // counted between its first and its last full beat, less the allowance for
+  // the short group that can precede a final beat below eight lanes.
+  task automatic alternating_chunk(input int first, input int second, input longint rows,
+                                   input int width, output real ratio);
+    logic [15:0] shape[$];
+    int chunk;
+    longint values;
+    longint cycles;
+    for (longint k = 0; k < rows / ROWS_PER_BEAT; k++) begin
+      shape.push_back(counted_bits(k % 2 ? second : first));
+    end
+    run_chunk(rows, width, 8, 0, shape, 1'b1, chunk);
+    wait_idle(20000);
+    values = BEAT_VALUES * (chunk_full_beats[chunk] - 1);
+    cycles = chunk_last_full[chunk] - chunk_first_full[chunk];
+    ratio = real'(values) / real'(LANES * (cycles - CHUNK_END_CYCLES));
+    if (ratio < 1.0 && first >= LANES && second >= LANES) begin
+      fail($sformatf("survivors a beat %0d and %0d: %0d values in %0d cycles, %0d allowed, %.4f values per lane and cycle",
+                     first, second, values, cycles, CHUNK_END_CYCLES, ratio));
+    end
+  endtask
+
   task automatic test_workload();
     logic [15:0] shape[$];
     logic [15:0] patterns[3];
@@ -941,6 +982,9 @@ module dgu_tb;
     longint cycle_start;
     real ratio;
     real worst_ratio;
+    real pair_ratio;
+    int pair_first;
+    int pair_second;
     int window;
     patterns[0] = 16'h01FF;
     patterns[1] = 16'h0FFF;
@@ -973,6 +1017,35 @@ module dgu_tb;
       end
       wait_idle(20000);
       $display("survivors a beat %0d: worst latency %0d", survivors[p], chunk_worst_latency[chunk]);
+    end
+
+    // beats of 6 and 11 survivors in turn, then every pair of counts from LANES
+    // to 16. Beats below LANES survivors fall outside the throughput goal.
+    alternating_chunk(6, 11, 9600, 4, ratio);
+    if (LANES <= 6) begin
+      $display("survivors a beat 6 and 11: %.4f values per lane and cycle", ratio);
+      if (ratio < worst_ratio) begin
+        worst_ratio = ratio;
+      end
+    end else begin
+      $display("survivors a beat 6 and 11: %.4f values per lane and cycle, not judged with beats below LANES",
+               ratio);
+    end
+    pair_ratio = 8.0;
+    for (int first = LANES; first <= ROWS_PER_BEAT; first++) begin
+      for (int second = first; second <= ROWS_PER_BEAT; second++) begin
+        alternating_chunk(first, second, PAIR_ROWS, 4, ratio);
+        if (ratio < pair_ratio) begin
+          pair_ratio = ratio;
+          pair_first = first;
+          pair_second = second;
+        end
+      end
+    end
+    $display("survivors a beat alternating over every pair from %0d to 16: worst %.4f values per lane and cycle, at %0d and %0d",
+             LANES, pair_ratio, pair_first, pair_second);
+    if (pair_ratio < worst_ratio) begin
+      worst_ratio = pair_ratio;
     end
 
     // one survivor, then two full beats
