@@ -119,6 +119,7 @@ module dgu #(
     .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_bits(beat_bits),
+    .sel_bits(sel_bits),
     .beat_pop(beat_pop),
     .head_light(head_light),
     .desc_valid(desc_valid),

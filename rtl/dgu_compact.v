@@ -6,6 +6,7 @@ module dgu_compact #(
   input             scan_en,
   input      [2:0]  beat_valid,
   input      [47:0] beat_bits,
+  input      [15:0] sel_bits,
   output     [1:0]  beat_pop,
   output reg        head_light,
   input             desc_valid,
@@ -167,8 +168,8 @@ module dgu_compact #(
   // a third beat is let in only when the coming head is used up by one group.
   // Below eight lanes the running chunk must also go on past the third beat,
   // and the coming head and the beat behind it must hold at most 6 x LANES - 16
-  // survivors (a beat still at the pins counts as 16), so that a dense third
-  // beat has its last group issued within five groups.
+  // survivors, so that a dense third beat has its last group issued within five
+  // groups. The beat behind may still be at the pins.
   localparam AHEAD_LIMIT = 6 * LANES - 16;
   localparam AHEAD_FREE = LANES + 16 <= AHEAD_LIMIT;
   localparam BOUNDARY_FREE = LANES >= 8;
@@ -185,6 +186,40 @@ module dgu_compact #(
     end
   end
 
+  // survivors at the pins
+  // a light coming head holds at most LANES survivors, so from six lanes on a
+  // beat at the pins can break the limit only with 15 or 16. Two flat detectors
+  // replace a full count there and keep the port path to sel_ready short, and
+  // fewer survivors read as 14.
+  wire [4:0] pins_rows;
+
+  generate
+    if (AHEAD_FREE) begin : pins_free
+      assign pins_rows = 5'd16;
+    end else begin : pins_count
+      reg [3:0] nibble_short;
+      reg [3:0] nibble_shorter;
+      integer q;
+
+      always @(*) begin
+        for (q = 0; q < 4; q = q + 1) begin
+          nibble_short[q] = ~&sel_bits[4*q +: 4];
+          nibble_shorter[q] = ~sel_bits[4*q] & ~sel_bits[4*q+1] | ~sel_bits[4*q] & ~sel_bits[4*q+2]
+                            | ~sel_bits[4*q] & ~sel_bits[4*q+3] | ~sel_bits[4*q+1] & ~sel_bits[4*q+2]
+                            | ~sel_bits[4*q+1] & ~sel_bits[4*q+3] | ~sel_bits[4*q+2] & ~sel_bits[4*q+3];
+        end
+      end
+
+      wire full = ~|nibble_short;
+      wire one_short = ~|nibble_shorter
+                     & ~(nibble_short[0] & nibble_short[1] | nibble_short[0] & nibble_short[2]
+                       | nibble_short[0] & nibble_short[3] | nibble_short[1] & nibble_short[2]
+                       | nibble_short[1] & nibble_short[3] | nibble_short[2] & nibble_short[3]);
+
+      assign pins_rows = full ? 5'd16 : one_short ? 5'd15 : 5'd14;
+    end
+  endgenerate
+
   reg       coming_light;
   reg [5:0] coming_rows;
   reg [4:0] behind_rows;
@@ -194,32 +229,32 @@ module dgu_compact #(
     if (~active | empty_chunk) begin
       coming_light = fresh_count[0] <= LANES;
       coming_rows = {1'b0, fresh_count[0]};
-      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      behind_rows = beat_valid[1] ? fresh_count[1] : pins_rows;
       chunk_goes_on = 1'b0;
     end else if (~issue) begin
       coming_light = pop_head;
       coming_rows = {1'b0, head_count};
-      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      behind_rows = beat_valid[1] ? fresh_count[1] : pins_rows;
       chunk_goes_on = ~|final_at[2:0];
     end else if (~pop_head) begin
       coming_light = head_count <= 2 * LANES;
       coming_rows = {1'b0, head_count} - LANES;
-      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      behind_rows = beat_valid[1] ? fresh_count[1] : pins_rows;
       chunk_goes_on = ~|final_at[2:0];
     end else if (pop_next) begin
       coming_light = fresh_count[2] <= LANES;
       coming_rows = {1'b0, fresh_count[2]};
-      behind_rows = 5'd16;
+      behind_rows = pins_rows;
       chunk_goes_on = 1'b0;
     end else if (next_view) begin
       coming_light = total_count <= 2 * LANES;
       coming_rows = total_count - LANES;
-      behind_rows = beat_valid[2] ? fresh_count[2] : 5'd16;
+      behind_rows = beat_valid[2] ? fresh_count[2] : pins_rows;
       chunk_goes_on = ~|final_at;
     end else begin
       coming_light = fresh_count[1] <= LANES;
       coming_rows = {1'b0, fresh_count[1]};
-      behind_rows = beat_valid[2] ? fresh_count[2] : 5'd16;
+      behind_rows = beat_valid[2] ? fresh_count[2] : pins_rows;
       chunk_goes_on = ~|final_at;
     end
     head_light = coming_light & (BOUNDARY_FREE | chunk_goes_on & (AHEAD_FREE | coming_rows + {1'b0, behind_rows} <= AHEAD_LIMIT));
