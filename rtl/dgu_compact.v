@@ -169,7 +169,7 @@ module dgu_compact #(
   // Below eight lanes the running chunk must also go on past the third beat,
   // and the coming head and the beat behind it must hold at most 6 x LANES - 16
   // survivors, so that a dense third beat has its last group issued within five
-  // groups. The beat behind may still be at the pins.
+  // groups. The beat behind is counted by its survivors, also at the pins.
   localparam AHEAD_LIMIT = 6 * LANES - 16;
   localparam AHEAD_FREE = LANES + 16 <= AHEAD_LIMIT;
   localparam BOUNDARY_FREE = LANES >= 8;
@@ -186,16 +186,56 @@ module dgu_compact #(
     end
   end
 
-  // survivors at the pins
-  // a light coming head holds at most LANES survivors, so from six lanes on a
-  // beat at the pins can break the limit only with 15 or 16. Two flat detectors
-  // replace a full count there and keep the port path to sel_ready short, and
-  // fewer survivors read as 14.
-  wire [4:0] pins_rows;
+  reg       coming_light;
+  reg [5:0] coming_rows;
+  reg [4:0] behind_rows;
+  reg       chunk_goes_on;
+  wire      ahead_fit;
 
+  always @(*) begin
+    if (~active | empty_chunk) begin
+      coming_light = fresh_count[0] <= LANES;
+      coming_rows = {1'b0, fresh_count[0]};
+      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      chunk_goes_on = 1'b0;
+    end else if (~issue) begin
+      coming_light = pop_head;
+      coming_rows = {1'b0, head_count};
+      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      chunk_goes_on = ~|final_at[2:0];
+    end else if (~pop_head) begin
+      coming_light = head_count <= 2 * LANES;
+      coming_rows = {1'b0, head_count} - LANES;
+      behind_rows = beat_valid[1] ? fresh_count[1] : 5'd16;
+      chunk_goes_on = ~|final_at[2:0];
+    end else if (pop_next) begin
+      coming_light = fresh_count[2] <= LANES;
+      coming_rows = {1'b0, fresh_count[2]};
+      behind_rows = 5'd16;
+      chunk_goes_on = 1'b0;
+    end else if (next_view) begin
+      coming_light = total_count <= 2 * LANES;
+      coming_rows = total_count - LANES;
+      behind_rows = beat_valid[2] ? fresh_count[2] : 5'd16;
+      chunk_goes_on = ~|final_at;
+    end else begin
+      coming_light = fresh_count[1] <= LANES;
+      coming_rows = {1'b0, fresh_count[1]};
+      behind_rows = beat_valid[2] ? fresh_count[2] : 5'd16;
+      chunk_goes_on = ~|final_at;
+    end
+    head_light = coming_light & (BOUNDARY_FREE | chunk_goes_on & (ahead_fit | coming_rows + {1'b0, behind_rows} <= AHEAD_LIMIT));
+  end
+
+  // beat at the pins
+  // the sum above takes a beat still at the pins as 16 survivors, and ahead_fit
+  // lets the third beat in where the beat's own count keeps the limit. A light
+  // coming head holds at most LANES, so from six lanes on a beat missing two or
+  // more rows always fits. Two flat detectors stand in for a count to keep the
+  // path from sel_bits to sel_ready short.
   generate
     if (AHEAD_FREE) begin : pins_free
-      assign pins_rows = 5'd16;
+      assign ahead_fit = 1'b1;
     end else begin : pins_count
       reg [3:0] nibble_short;
       reg [3:0] nibble_shorter;
@@ -216,49 +256,14 @@ module dgu_compact #(
                        | nibble_short[0] & nibble_short[3] | nibble_short[1] & nibble_short[2]
                        | nibble_short[1] & nibble_short[3] | nibble_short[2] & nibble_short[3]);
 
-      assign pins_rows = full ? 5'd16 : one_short ? 5'd15 : 5'd14;
+      // the beat behind the coming head is at the pins when the queue keeps
+      // fewer than two beats after this cycle's pops
+      wire behind_at_pins = pops[1] | (pops[0] ? ~beat_valid[2] : ~beat_valid[1]);
+
+      assign ahead_fit = behind_at_pins & (~full & (coming_rows <= AHEAD_LIMIT - 15)
+                                         | ~one_short & (coming_rows <= AHEAD_LIMIT - 14));
     end
   endgenerate
-
-  reg       coming_light;
-  reg [5:0] coming_rows;
-  reg [4:0] behind_rows;
-  reg       chunk_goes_on;
-
-  always @(*) begin
-    if (~active | empty_chunk) begin
-      coming_light = fresh_count[0] <= LANES;
-      coming_rows = {1'b0, fresh_count[0]};
-      behind_rows = beat_valid[1] ? fresh_count[1] : pins_rows;
-      chunk_goes_on = 1'b0;
-    end else if (~issue) begin
-      coming_light = pop_head;
-      coming_rows = {1'b0, head_count};
-      behind_rows = beat_valid[1] ? fresh_count[1] : pins_rows;
-      chunk_goes_on = ~|final_at[2:0];
-    end else if (~pop_head) begin
-      coming_light = head_count <= 2 * LANES;
-      coming_rows = {1'b0, head_count} - LANES;
-      behind_rows = beat_valid[1] ? fresh_count[1] : pins_rows;
-      chunk_goes_on = ~|final_at[2:0];
-    end else if (pop_next) begin
-      coming_light = fresh_count[2] <= LANES;
-      coming_rows = {1'b0, fresh_count[2]};
-      behind_rows = pins_rows;
-      chunk_goes_on = 1'b0;
-    end else if (next_view) begin
-      coming_light = total_count <= 2 * LANES;
-      coming_rows = total_count - LANES;
-      behind_rows = beat_valid[2] ? fresh_count[2] : pins_rows;
-      chunk_goes_on = ~|final_at;
-    end else begin
-      coming_light = fresh_count[1] <= LANES;
-      coming_rows = {1'b0, fresh_count[1]};
-      behind_rows = beat_valid[2] ? fresh_count[2] : pins_rows;
-      chunk_goes_on = ~|final_at;
-    end
-    head_light = coming_light & (BOUNDARY_FREE | chunk_goes_on & (AHEAD_FREE | coming_rows + {1'b0, behind_rows} <= AHEAD_LIMIT));
-  end
 
   wire [4:0] head_rows = final_at[0] ? tail_rows : 5'd16;
   wire [4:0] next_rows = final_at[1] ? tail_rows : 5'd16;
