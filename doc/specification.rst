@@ -92,15 +92,18 @@ With a survivors ahead, its last group issues ceil((a + 16) / LANES) − 1 cycle
 The input queue bounds a.
 It holds up to three beats and takes a third beat only when the coming head is used up by one group.
 Below eight lanes it also takes a third beat only when the running chunk goes on past that beat and when the coming head and the beat behind it hold at most 6 × LANES − 16 survivors.
-A beat still at the pins counts as 16 survivors there.
+The beat behind is counted by its survivors, also while it is still at the pins.
+A third beat taken under this limit has at most 5 × LANES − 16 survivors ahead of it, so its last group issues at most four cycles late.
+A coming head that one group uses up holds at most LANES survivors, so at seven lanes the limit is never reached, and at six lanes a beat at the pins stops the third beat only when it holds 15 or 16 survivors.
+Two flat detectors on ``sel_bits`` find those two counts, which keeps the path from ``sel_bits`` to the ``sel_ready`` register short.
 
-===== ============================ ========== =============== =======
-LANES Groups for 16 survivors      Largest a  Last group late Latency
-===== ============================ ========== =============== =======
-8     2                            16         3               12
-7     3                            16         4               13
-6     3                            14         4               13
-===== ============================ ========== =============== =======
+===== ============================ ============== ========== =============== =======
+LANES Groups for 16 survivors      Survivor limit Largest a  Last group late Latency
+===== ============================ ============== ========== =============== =======
+8     2                            not applied    16         3               12
+7     3                            26             16         4               13
+6     3                            20             14         4               13
+===== ============================ ============== ========== =============== =======
 
 At eight lanes a chunk boundary in the queue adds at most the cycle of the empty ``val_last`` beat that follows a chunk ending on a full beat.
 Below eight lanes the boundary's partial group would add a group, so a third beat is not taken across it.
@@ -109,6 +112,8 @@ That stage goes where placed timing shows a split is needed, and EXT and ARB are
 At six and seven lanes no cycle is spare.
 
 Conflict-free, with survivors and column words waiting and ``val_ready`` high, one group passes ARB each cycle, which is one value per lane per cycle.
+The survivor limit refuses a third beat only when the coming head and the beat behind it hold at least 6 × LANES − 15 survivors, which is more than the next two groups take, so a refusal never leaves a group short.
+Below eight lanes the final beat of a chunk is not taken as a third beat, and the group ahead of it can then be short, which costs at most one cycle for each chunk.
 
 Arbitration
 ===========
