@@ -67,4 +67,4 @@ reason = "the counter snapshot is held while its acknowledge passes the synchron
 [power]
 mode = "func"
 sources.VDD = [["M9", 11.880, 12.400], ["M9", 5.880, 12.400], ["M9", 11.880, 62.400], ["M9", 5.880, 62.400], ["M9", 11.880, 112.400], ["M9", 5.880, 112.400], ["M9", 11.880, 162.400], ["M9", 5.880, 162.400], ["M9", 59.880, 12.400], ["M9", 53.880, 12.400], ["M9", 47.880, 12.400], ["M9", 59.880, 62.400], ["M9", 53.880, 62.400], ["M9", 47.880, 62.400], ["M9", 59.880, 112.400], ["M9", 53.880, 112.400], ["M9", 47.880, 112.400], ["M9", 59.880, 162.400], ["M9", 53.880, 162.400], ["M9", 47.880, 162.400], ["M9", 107.880, 12.400], ["M9", 101.880, 12.400], ["M9", 107.880, 62.400], ["M9", 101.880, 62.400], ["M9", 107.880, 112.400], ["M9", 101.880, 112.400], ["M9", 107.880, 162.400], ["M9", 101.880, 162.400]]
-sources.VSS = [["M9", 33.080, 37.400], ["M9", 27.080, 37.400], ["M9", 33.080, 87.400], ["M9", 27.080, 87.400], ["M9", 33.080, 137.400], ["M9", 27.080, 137.400], ["M9", 33.080, 187.400], ["M9", 27.080, 187.400], ["M9", 87.080, 37.400], ["M9", 81.080, 37.400], ["M9", 75.080, 37.400], ["M9", 87.080, 87.400], ["M9", 81.080, 87.400], ["M9", 75.080, 87.400], ["M9", 87.080, 137.400], ["M9", 81.080, 137.400], ["M9", 75.080, 137.400], ["M9", 87.080, 187.400], ["M9", 81.080, 187.400], ["M9", 75.080, 187.400], ["M9", 129.080, 37.400], ["M9", 123.080, 37.400], ["M9", 129.080, 87.400], ["M9", 123.080, 87.400], ["M9", 129.080, 137.400], ["M9", 123.080, 137.400], ["M9", 129.080, 187.400], ["M9", 123.080, 187.400]]
+sources.VSS = [["M9", 33.080, 37.400], ["M9", 27.080, 37.400], ["M9", 21.080, 37.400], ["M9", 33.080, 87.400], ["M9", 27.080, 87.400], ["M9", 21.080, 87.400], ["M9", 33.080, 137.400], ["M9", 27.080, 137.400], ["M9", 21.080, 137.400], ["M9", 33.080, 187.400], ["M9", 27.080, 187.400], ["M9", 21.080, 187.400], ["M9", 81.080, 37.400], ["M9", 75.080, 37.400], ["M9", 81.080, 87.400], ["M9", 75.080, 87.400], ["M9", 81.080, 137.400], ["M9", 75.080, 137.400], ["M9", 81.080, 187.400], ["M9", 75.080, 187.400], ["M9", 129.080, 37.400], ["M9", 123.080, 37.400], ["M9", 129.080, 87.400], ["M9", 123.080, 87.400], ["M9", 129.080, 137.400], ["M9", 123.080, 137.400], ["M9", 129.080, 187.400], ["M9", 123.080, 187.400]]
