@@ -46,7 +46,8 @@
       "+test=register_reset +seed=8",
       "+test=latency +seed=9",
       "+test=widths +seed=10",
-      "+test=backpressure +seed=11"
+      "+test=backpressure +seed=11",
+      "+test=throughput +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

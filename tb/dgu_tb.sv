@@ -982,9 +982,6 @@ module dgu_tb;
     longint cycle_start;
     real ratio;
     real worst_ratio;
-    real pair_ratio;
-    int pair_first;
-    int pair_second;
     int window;
     patterns[0] = 16'h01FF;
     patterns[1] = 16'h0FFF;
@@ -1019,6 +1016,49 @@ module dgu_tb;
       $display("survivors a beat %0d: worst latency %0d", survivors[p], chunk_worst_latency[chunk]);
     end
 
+    // one survivor, then two full beats
+    shape = {16'h0020, 16'hFFFF, 16'hFFFF};
+    run_chunk(48, 11, 1, 0, shape, 1'b1, chunk);
+    wait_idle(2000);
+    $display("48-row chunk: worst latency %0d", chunk_worst_latency[chunk]);
+
+    // a full beat then empty beats
+    shape = {16'h00FF};
+    for (int k = 1; k < 128; k++) begin
+      shape.push_back(16'h0000);
+    end
+    run_chunk(2048, 11, 1, 0, shape, 1'b1, chunk);
+    wait_idle(4000);
+    $display("2048-row chunk, first beat 00FF: worst latency %0d", chunk_worst_latency[chunk]);
+
+    // sparse beats
+    shape = {16'h0001};
+    run_chunk(512, 11, 1, 0, shape, 1'b1, chunk);
+    wait_idle(4000);
+    $display("sparse 0001: worst latency %0d", chunk_worst_latency[chunk]);
+    shape = {16'h0101};
+    run_chunk(512, 11, 1, 0, shape, 1'b1, chunk);
+    wait_idle(4000);
+    $display("sparse 0101: worst latency %0d", chunk_worst_latency[chunk]);
+
+    check_counters("workload");
+    $display("FIGURE conflict_free_values_per_lane_cycle %.3f", worst_ratio);
+    $display("FIGURE conflict_free_latency_cycles %0d", worst_latency);
+    if (worst_ratio < 1.0) begin
+      fail($sformatf("conflict-free throughput %.3f values per lane and cycle, goal 1.0",
+                     worst_ratio));
+    end
+  endtask
+
+  // throughput of beats whose survivor counts alternate
+  task automatic test_throughput();
+    real ratio;
+    real worst_ratio;
+    real pair_ratio;
+    int pair_first;
+    int pair_second;
+    worst_ratio = 8.0;
+
     // beats of 6 and 11 survivors in turn, then every pair of counts from LANES
     // to 16. Beats below LANES survivors fall outside the throughput goal.
     alternating_chunk(6, 11, 9600, 4, ratio);
@@ -1048,34 +1088,8 @@ module dgu_tb;
       worst_ratio = pair_ratio;
     end
 
-    // one survivor, then two full beats
-    shape = {16'h0020, 16'hFFFF, 16'hFFFF};
-    run_chunk(48, 11, 1, 0, shape, 1'b1, chunk);
-    wait_idle(2000);
-    $display("48-row chunk: worst latency %0d", chunk_worst_latency[chunk]);
-
-    // a full beat then empty beats
-    shape = {16'h00FF};
-    for (int k = 1; k < 128; k++) begin
-      shape.push_back(16'h0000);
-    end
-    run_chunk(2048, 11, 1, 0, shape, 1'b1, chunk);
-    wait_idle(4000);
-    $display("2048-row chunk, first beat 00FF: worst latency %0d", chunk_worst_latency[chunk]);
-
-    // sparse beats
-    shape = {16'h0001};
-    run_chunk(512, 11, 1, 0, shape, 1'b1, chunk);
-    wait_idle(4000);
-    $display("sparse 0001: worst latency %0d", chunk_worst_latency[chunk]);
-    shape = {16'h0101};
-    run_chunk(512, 11, 1, 0, shape, 1'b1, chunk);
-    wait_idle(4000);
-    $display("sparse 0101: worst latency %0d", chunk_worst_latency[chunk]);
-
-    check_counters("workload");
+    check_counters("throughput");
     $display("FIGURE conflict_free_values_per_lane_cycle %.3f", worst_ratio);
-    $display("FIGURE conflict_free_latency_cycles %0d", worst_latency);
     if (worst_ratio < 1.0) begin
       fail($sformatf("conflict-free throughput %.3f values per lane and cycle, goal 1.0",
                      worst_ratio));
@@ -2188,6 +2202,7 @@ module dgu_tb;
     power_on();
     case (test_name)
       "workload": test_workload();
+      "throughput": test_throughput();
       "widths": test_widths();
       "conflicts": test_conflicts();
       "backpressure": test_backpressure();

@@ -134,7 +134,7 @@ compare-builds-bad: build/dgu/6_final.gds build/dgu-eco/6_final.gds
 # beats across a chunk boundary are held to 13 cycles instead of 12, the conflicts run draws
 # beats of LANES or 2 x LANES survivors so that RETRIES stays exact, and its short chunks sent
 # ahead of their start compare values only, since a third beat need not wait in the idle skid.
-# The workload run's chunks of alternating beat populations are also allowed one cycle below
+# The throughput run's chunks of alternating beat populations are also allowed one cycle below
 # eight lanes, for the short group that can precede a chunk's final beat there.
 # The C++ is compiled without optimization because the bench's long process takes over ten
 # minutes at -O1, which sign-off also avoids by compiling that process plainly.
