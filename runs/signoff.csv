@@ -18,11 +18,11 @@ dgu,wire_length_um,464830
 dgu_eco,bench_conflict_free_latency_cycles,12
 dgu_eco,bench_conflict_free_values_per_lane_cycle,1
 dgu_eco,bench_cycles,7276
-dgu_eco,cell_area_um2,7392.54
-dgu_eco,core_area_um2,25608.7
-dgu_eco,die_area_um2,26606.2
-dgu_eco,eco_changed_pct,0.56502
-dgu_eco,excepted_endpoints,13624
+dgu_eco,cell_area_um2,7365.71
+dgu_eco,core_area_um2,25587.6
+dgu_eco,die_area_um2,26584.6
+dgu_eco,eco_changed_pct,0.623782
+dgu_eco,excepted_endpoints,13626
 dgu_eco,exceptions,19
 dgu_eco,hold_slack_ns,0.010531
 dgu_eco,max_delays_ns,11
