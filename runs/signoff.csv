@@ -39,7 +39,7 @@ dgu_meco,cell_area_um2,7392.54
 dgu_meco,core_area_um2,25608.7
 dgu_meco,die_area_um2,26606.2
 dgu_meco,eco_changed_pct,0
-dgu_meco,excepted_endpoints,13624
+dgu_meco,excepted_endpoints,13626
 dgu_meco,exceptions,19
 dgu_meco,hold_slack_ns,0.010581
 dgu_meco,max_delays_ns,11
