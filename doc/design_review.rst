@@ -26,8 +26,8 @@ Findings
      - With every bitmap beat 0x01FF (nine survivors in different banks), groups bound to one beat split 8 and 1, which gives 4.5 values a cycle or 0.56 per lane. At LANES = 6 or 7 even full beats give only 0.89 or 0.76 per lane.
      - high
      - A group takes the next LANES survivors across the current beat and the waiting next beat. The column window holds three words and the funnel has ten select levels.
-     - bench run test=workload at 8, 9, 12 and 16 survivors a beat, and the throughput goal
-     - 1.000 values per lane per cycle at 9, 12 and 16 survivors a beat (bench at 0597e22)
+     - bench run test=workload at 8, 9, 12 and 16 survivors a beat, and the throughput goal; bench run test=throughput with beats alternating between every pair of populations from LANES to 16
+     - 1.000 values per lane per cycle at 9, 12 and 16 survivors a beat (bench at 0597e22); at least 1.000 on every alternating pair at 8 lanes, and at 6 and 7 lanes with one cycle a chunk allowed (bench at 6324de7)
    * - DR-02
      - A chunk whose first beat is 0x00FF and whose other 127 beats are empty had to put ``val_last`` on its only full beat, which could leave only after beat 127 was compacted, 129 cycles later.
      - high

@@ -129,16 +129,15 @@ outputs.
 
 The last checks gave the following ranges of the difference in the functional mode, in ps, and
 the shift mode gave the same ranges within 0.01 ps. The base was checked on the views of
-release-7. The ECO revision of release 1.2 has no views yet, so its rows are those of the
-database of eco-6 in release 1.0 (run views-hold).
+release-7, and the ECO revision on those of dev-8.
 
 ================ ====== ============= ============== ============== ============
 Revision         Corner Input setup   Input hold     Output setup   Output hold
 ================ ====== ============= ============== ============== ============
 base, release-7  SS     0.01 to 0.52  −0.88 to −0.27 −1.02 to −0.17 0.16 to 1.00
 base, release-7  FF     0.01 to 0.41  −0.64 to −0.10 −0.92 to −0.16 0.16 to 0.97
-ECO, release 1.0 SS     0.01 to 0.61  −1.00 to −0.23 −1.12 to −0.16 0.14 to 1.03
-ECO, release 1.0 FF     0.01 to 0.62  −0.72 to −0.11 −0.98 to −0.15 0.14 to 1.05
+ECO, dev-8       SS     0.01 to 0.50  −0.83 to −0.27 −1.08 to −0.17 0.16 to 1.04
+ECO, dev-8       FF     0.01 to 0.41  −0.53 to −0.11 −0.96 to −0.16 0.16 to 1.03
 ================ ====== ============= ============== ============== ============
 
 Output hold is slightly pessimistic on the early model at every output. In release 1.0, with
