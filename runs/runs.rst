@@ -78,6 +78,9 @@ release-6     34bae49  metal      +20.4    0        +10.6    0        0      7,3
 release-7     21d98a9  CTS        -13.8    -23      +14.5    n/a      n/a    n/a       `release-7.rst <release-7.rst>`_
 release-7     21d98a9  final      +19.7    0        +11.3    0        0      7,362     `release-7.rst <release-7.rst>`_
 release-7     21d98a9  ECO route  n/a      n/a      n/a      n/a      2      n/a       `release-7.rst <release-7.rst>`_
+dev-8         6324de7  ECO route  n/a      n/a      n/a      n/a      0      n/a       `dev-8.rst <dev-8.rst>`_
+dev-8         6324de7  ECO final  +17.2    0        +11.5    0        0      7,366     `dev-8.rst <dev-8.rst>`_
+dev-8         6324de7  metal      +17.2    0        +11.6    0        0      7,366     `dev-8.rst <dev-8.rst>`_
 ============= ======== ========== ======== ======== ======== ======== ====== ========= ==============================
 
 Hold at placement is not listed, since no hold repair runs before the clock tree. The DRC
@@ -115,3 +118,7 @@ Release-7 builds release 1.2 on the RTL of 651b6ec; its CTS row is the flow's ow
 its final row the base's sign-off (SIGNOFF FAIL on ``record`` alone, and SIGNOFF PASS when run
 again after ``--record`` renewed the exceptions figures), and its ECO route row
 the markers between an ECO net and another net after the fifth and last round.
+Dev-8 builds the I/O ECO and metal-only revisions of release 1.2 on release-7's base, whose
+synthesis the RTL of 6324de7 gives byte-identical; its rows are the ECO route's markers between
+an ECO net and another net after the last of three rounds and the sign-off runs of the two
+revisions.

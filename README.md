@@ -9,9 +9,10 @@ hardened flat in ASAP7 at 1.0 GHz with eight lanes and ten `fakeram_256x64` SRAM
 
 ![base layout with spare cells](runs/final.png)
 
-Final database of the base of release 1.1 (run release-4, commit 621c8ce; release-6 at 34bae49 rebuilt the same base with via stubs added, too small to show here), on the RTL of
-commit 192f26c: SRAMs in green, channel keep-outs in blue, cell area per square micron in grey
-with fillers and taps left out, pins in red, and the 42 spare cell groups in yellow.
+Final database of the base of release 1.2 (run release-7, a clean build of commit 21d98a9;
+the final commit's synthesis is byte-identical): SRAMs in green, channel keep-outs in blue,
+cell area per square micron in grey with fillers and taps left out, pins in red, and the 42
+spare cell groups in yellow. `runs/final_eco.png` shows the I/O ECO revision of dev-8.
 
 ## Status
 
@@ -26,33 +27,42 @@ three configurations and ended with SIGNOFF PASS for each ([release-6](runs/rele
 All three configurations of release 1.1 are **signed off**, and it stays buildable from that
 commit.
 
-**Release 1.2** mends three RTL defects that all three configurations of release 1.1 carry
-(commit 651b6ec, [mend-1](runs/mend-1.rst)): the value port kept a stalled beat's data one
-cycle after a core reset cleared `val_valid`, a beat could leave 14 cycles after its bitmap
-beat at six and seven lanes, and WIDTH_ERROR was lost when the next descriptor was already
-taken. Each defect has a test in the bench (commit 26eeb8d), and `make bench-lanes` runs the
-bench at six and seven lanes. WIDTH_ERROR is now a sticky bit that the host clears by
-writing 1 (*Biak-DGU interface*, STATUS). The RTL, bench and documents of release 1.2 are in
-place from 21d98a9, and `.ci/run` with an empty HOME in a clean clone of 21d98a9 passed (7
-passed, 0 failed, about 24 min beside the release build). **Release 1.2 is not signed off.**
+**Release 1.2** mends four RTL defects that all three configurations of release 1.1 carry
+([mend-1](runs/mend-1.rst), [mend-2](runs/mend-2.rst)): the value port kept a stalled beat's
+data one cycle after a core reset cleared `val_valid`, a beat could leave 14 cycles after its
+bitmap beat at six and seven lanes, WIDTH_ERROR was lost when the next descriptor was already
+taken, and the queue rule that mended the second defect lowered throughput at six lanes to
+0.945 values per lane per cycle on beats of 6 and 11 survivors in turn. Each defect has a test
+in the bench, which now has 12 runs with the `throughput` run of alternating beat populations,
+and `make bench-lanes` runs the bench at six and seven lanes. WIDTH_ERROR is a sticky bit that
+the host clears by writing 1 (*Biak-DGU interface*, STATUS and Register map), and the latency
+bound holds from the moment a chunk's descriptor reaches the core (*Biak-DGU interface*,
+Latency). At eight lanes the RTL of release 1.2 synthesizes to a netlist byte-identical to that
+of release-7, so the base layout of release-7 stands.
 
-Its release run, release-7 (a clean clone of 21d98a9, `make -k -j3 signoff
-SIGNOFF_FLAGS=--release`), stopped after 4 h 35 min ([release-7](runs/release-7.rst)).
-Every stage took two to two and a half times its release-6 time on this machine (detailed
-routing 120 minutes against 48).
-
-| Configuration | release-7 | Afterwards, on release-7's databases |
+| Configuration | Databases | `signoff run --release` |
 |---|---|---|
-| `dgu` | SIGNOFF FAIL on `record` alone: 13,626 endpoints under the SDC's exceptions against 13,624 recorded (compared exactly); the other 28 checks passed | `--only exceptions --record` renewed the figure (commit 4b4a792); `signoff run signoff/dgu.toml --release` from a clone of 4b4a792: **SIGNOFF PASS**, 29 checks |
-| `dgu_eco` | not built: after five route rounds one M2 short of an ECO net against a held net remained, moving between two held neighbours, so that the round rule freed neither | commit 93114ea routes such neighbours again; a scratch sixth round with it left no marker between an ECO net and another net, but sign-off of that scratch database failed `electrical` on two moved port nets over the 320 ps slew limit at SS (353 and 338 ps) and `routing` on one ECO net that a later round routed on M8, since the ECO's detailed route sets no layer bound (SIGNOFF FAIL, with `record` on the exceptions figure and the changed share 0.592% against 0.565%) |
-| `dgu_meco` | not built | not built |
+| `dgu` | release-7, a clean build of 21d98a9 (build inputs unchanged since) | **SIGNOFF PASS** at 6324de7, 29 checks ([dev-8](runs/dev-8.rst)) |
+| `dgu_eco` | dev-8, the I/O ECO on that base with the layer bound and slew margin of 5bd7cc8 | **SIGNOFF PASS** at f43c5f3, 30 checks |
+| `dgu_meco` | dev-8, the metal-only change on that ECO | **SIGNOFF PASS** at f43fdc6, 30 checks |
 
-The base's verdict is on a clean build of 21d98a9, whose build inputs 4b4a792 keeps, and not
-on one make from a clean clone of 4b4a792. The base's figures: setup +19.7 ps, hold +11.3 ps,
-wire 461,395 um, power 62.75 mW, 47,699 synthesized cells, core 130.896 x 195.48 um. Release
-1.2 sets aside no script or patch of release 1.1, since the I/O ECO and the metal-only change
-are applied to the new base by the same scripts. The next work is the ECO route's layer bound, a repair of those two port
-nets and a release run.
+Each verdict comes from a clean clone of the commit named whose `build/` is the development
+build, and the project's own checks of the three configurations (`make checks-base`,
+`checks-eco`, `checks-meco`) passed on the same databases. **Release 1.2 is not yet signed
+off as the requirements define it**, because no single `make -k -j3 signoff
+SIGNOFF_FLAGS=--release` from a clean clone has rebuilt and passed all three. Such a run takes
+more than five hours on this machine (release-7 stopped after 4 h 35 min inside the ECO route,
+with every stage two to two and a half times its release-6 time), and it is the next work.
+`.ci/run` with an empty HOME in a clean clone of f43fdc6 passed (7 passed, 0 failed, 25.9 min).
+
+Release 1.2's figures (sign-off's, [dev-8](runs/dev-8.rst)): setup +19.7, +17.2 and +17.2 ps
+at SS and hold +11.3, +11.5 and +11.6 ps at FF for the base, I/O ECO and metal-only revisions;
+wire 461,395, 469,924 and 470,121 um; power 62.75, 62.82 and 62.82 mW; static IR drop 0.99%;
+47,699 synthesized cells; core 130.896 x 195.48 um and die 133.056 x 199.80 um (26,585 um2),
+0.108 um narrower than release 1.1's because the floorplan is sized from each synthesis
+(*Biak-DGU integration*, Outline and layers). The I/O ECO changes 0.624% of the cells.
+Release 1.2 sets aside no script or patch of release 1.1, since the I/O ECO and the
+metal-only change are applied to the new base by the same scripts.
 
 The table and figures below are of release 1.1.
 
@@ -115,20 +125,19 @@ cells).
 
 ## Open items
 
-- Release 1.2 is not signed off (Status above). Its base passes sign-off with the release
-  bars on release-7's databases after the exceptions record was renewed, but no single make
-  from a clean clone has yet passed all three configurations. The source of the two further
-  excepted endpoints has not been traced. The I/O ECO's route left one short on an ECO net
-  after five rounds, so neither ECO revision of release 1.2 was built; the round rule of
-  93114ea cleared it in a scratch round only, and the ECO revisions' exceptions figures may
-  need renewing as the base's did. The next release run is the next work.
-- The floorplan is sized from each synthesis, so release 1.2's die is 133.056 um wide, 0.108
-  um narrower than release 1.1's, with the core 130.896 um wide. `doc/integration.rst` still
-  gives release 1.1's outline and east-edge positions, and has not been rewritten for 1.2.
-- The queue rule that holds LANES = 6 and 7 to 13 cycles rests on simulation (a scratch
-  harness of about 4,200 runs a lane count and the bench at six and seven lanes), not on a
-  proof. `make bench-lanes` compiles without optimization and with the project's models of
-  the SRAM and clock gate, not sign-off's.
+- Release 1.2 has no clean-clone release run (Status above). At synthesis the reset and
+  crossing endpoints under the SDC's exceptions are the same 118 pins in release 1.1 and 1.2
+  (an own scratch STA script on both synthesized netlists, not kept), so the two further
+  excepted endpoints that sign-off counts since release-7 come from the layout; they have
+  not been traced further.
+- The queue rule that holds LANES = 6 and 7 to 13 cycles and one value per lane per cycle
+  rests on its derivation and on simulation (scratch harnesses and the bench at six and seven
+  lanes), not on a proof. `make bench-lanes` compiles without optimization and with the
+  project's models of the SRAM and clock gate, not sign-off's. Below eight lanes the
+  throughput run allows one cycle a chunk, which hides a smaller loss, and the six-lane
+  timing of the rule rests on an unplaced trial synthesis ([mend-2](runs/mend-2.rst)). At
+  eight lanes a chunk of 6 and 11 survivors a beat runs at 0.992 values per lane per cycle;
+  its 6-survivor beats are below LANES, outside the throughput rule, and it is not judged.
 - The bench bounds the delay from a width error to WIDTH_ERROR in STATUS only loosely (within
   three reads after the chunks end, against the four `reg_clk` cycles of the interface), and
   a write of 1 meeting a new setting in the same cycle is not exercised. A width error found
@@ -139,8 +148,8 @@ cells).
 - A MIRROR_MAP write taken one or two `reg_clk` edges after `rst_n` rises reaches the core
   about 33 `clk` cycles after MAP_LOST falls with the earlier map (a scratch simulation; the
   interface states it, and it is not mended).
-- 36 of the 588 free spare outputs carry no via stub: 30 found no clear place inside the
-  pin, and 6 stood in a marker of the router's check and were taken out again (the stage
+- 34 of the 588 free spare outputs of release 1.2's base carry no via stub (release 1.1: 36):
+  26 found no clear place inside the pin, and 8 stood in a marker of the router's check and were taken out again (the stage
   does not see the router's minimum-area extensions of neighbouring vias). A change that
   used one of those gates would add a V1 via and fail frozen M1; the patch takes such a gate
   only where no gate with a stub is within reach. The stage's error for an unread marker
@@ -226,7 +235,7 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 `build/` holds every result and is rebuilt from the committed files. A stage runs again
 when the content of its inputs changes. Detailed routing runs on 12 threads
 (`ROUTE_THREADS`), since its result depends on the count, and the ECO and metal-only routes
-too. The routing stage of the base took 48.0 minutes and 27.3 GB in release-6, and the whole
+too. The routing stage of the base took 48.0 minutes and 27.3 GB in release-6 and 119.7 minutes in release-7 on a slower machine of the same kind, and the whole
 `make -k -j3 signoff` of release 1.1's three revisions 2 hours 24 minutes on 15 cores
 ([release-6](runs/release-6.rst)). Release 1.0's whole `make -j2 signoff` of two revisions
 took 5 hours 22 minutes on 15 cores ([release-1](runs/release-1.rst)).
